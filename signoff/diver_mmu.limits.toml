@@ -89,3 +89,10 @@ min = 100.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 242.082 x 162.810 um die, 1.5:1, 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 39413.0
+max = 39414.0
