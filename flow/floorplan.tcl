@@ -45,15 +45,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set utilization  0.53
-set aspect       1.5
+# The outline was sized at RTL freeze for 53% utilization at 1.5:1 and is
+# held since, so the die stays 242.082 x 162.810 um whatever the netlist.
 set row_height   0.27
 set site_width   0.054
 set core_margin  2.16
+set core_rows    587
+set core_sites   4403
 
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_height  [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width   [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_height  [expr {$core_rows  * $row_height}]
+set core_width   [expr {$core_sites * $site_width}]
 set die_width    [expr {$core_width  + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
 set core_left    $core_margin
@@ -61,8 +62,9 @@ set core_bottom  $core_margin
 set core_right   [expr {$core_margin + $core_width}]
 set core_top     [expr {$core_margin + $core_height}]
 
-puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um (%.1f um2)" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.3f x %.3f um (%.1f um2), utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
