@@ -208,7 +208,7 @@ change to the specification or to the physical design.
        merge on one walk. The walk finds one segment and not the other, and
        no single fault code is right for all its requests.
      - The merge key is the whole segment identity, so only requests of one
-       segment merge (sections 8.2 and 8.3).
+       segment merge (sections 8.2 and 8.4).
      - +test=walks, two segments in one group, one mapped and one not.
      - passed, signoff-r3
    * - DR-17
@@ -332,8 +332,10 @@ reviewed in the same way.
      - A request whose secondary slot went to the last beat of a fill came
        back with its primary marked as read and walked that group a second
        time after the first walk had left the merge check.
-     - The replay reads both groups again unless the primary was searched
-       with no match (section 8.2).
+     - First, the replay read both groups again unless the primary was
+       searched with no match. Since LW-08, a secondary read that loses its
+       slot waits in the pipeline, so the request never comes back with a
+       part-read record (section 8.2).
      - +test=walks, merges at 24 read latencies, seeds 1 to 200.
      - passed, signoff-r3
    * - LW-04
@@ -370,3 +372,17 @@ reviewed in the same way.
      - Murphi run pipeline_join_wake. No directed bench test; the random
        runs and the watchdog would show a request that never responds.
      - model passed; directed test open
+   * - LW-08
+     - high
+     - A secondary read that lost its slot to a fill beat sent the request
+       back to the walk queue, and its replay could lose the slot again. Fill
+       beats of other walks landing in that cycle of every round could keep
+       the request from responding, with no bound.
+     - The secondary read waits in the pipeline for the first cycle without
+       a fill, and the request behind it waits in a second register
+       (sections 8.1 to 8.3). This is the reason of record for the one RTL
+       change after the freeze.
+     - Bound of section 8.3 asserted in every bench run. Directed test of
+       fill beats on every secondary slot at 18 walks in flight. Murphi
+       pipeline model, pass count with the old rule as a bad input.
+     - open

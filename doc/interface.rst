@@ -312,7 +312,7 @@ free, a testbench must accept every outcome listed.
      - Two walks, which may read the same address with two reads outstanding
        together. Each installs or faults for its own segment only. A segment
        fault goes only to the requests of the segment that missed
-       (sections 8.2 and 8.3).
+       (sections 8.2 and 8.4).
    * - Two misses of one segment
      - One walk and one SLB entry. The SLB never holds two valid entries for
        one {partition, process, ESID}.

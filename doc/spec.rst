@@ -442,9 +442,12 @@ Woken requests replay with priority over new requests. A request woken by a segm
 walk replays from stage 1. A request woken by a group or host walk replays from
 stage 3 with the group it waited for.
 
-A secondary read that loses its slot to a fill returns the request to the walk
-queue. Its replay reads the secondary group alone when the primary group was
-searched with no match, and both groups again otherwise.
+A secondary read that loses its slot to a fill beat waits in the steer register and
+takes the first cycle without a fill, ahead of replays and new requests. Stages 0 to
+3 hold while it waits. The request that reaches stage 3 in the next cycle can steer
+too, and waits behind it in a second register. After that cycle only fills and
+secondary reads reach stage 3 until both have read. A request therefore never
+leaves the pipeline to repeat a pass because of a fill.
 
 Each entry records which of its two groups it has searched with no match. A group
 that the request has searched is never fetched again for it, and once both groups
@@ -471,7 +474,34 @@ A read that returns SLVERR or DECERR on any beat installs nothing. Its leader an
 followers end with the bus fault. An error after the first beat of a group fill
 leaves that set invalid.
 
-8.3 Segment faults and merged requests
+8.3 Forward progress
+--------------------
+
+A walk ends with its last R beat. From that beat, every request that the walk woke
+responds, or starts its next walk, within 48 x WALK_ENTRIES core cycles (864 at
+18), provided that no configuration write, reset or BIST start comes in between.
+The bound follows from the rules of sections 8.1 and 8.2 and is counted as below
+for a woken request X.
+
+* No new request enters stage 3 while X waits for its replay or for its secondary
+  read, since replays and waiting secondary reads hold stages 0 to 3. Every other
+  request in the window therefore holds one of the other WALK_ENTRIES - 1 entries.
+* A request makes at most seven passes: its first, one replay after a segment walk
+  and one after each of at most five group or host walks (host entry of the
+  primary group, primary group, host entry of the secondary group, secondary group,
+  host entry of the final page). A pass never repeats because of a fill.
+* The macro slot of a cycle goes to a fill beat, a secondary read, a replay read or
+  a primary read. Each other entry takes at most 24 fill beats (six reads of four
+  beats) and 21 slots for its passes (three a pass) in the window, 45 cycles.
+* Replays of one kind go round robin, and a replay at stage 3 goes before one at
+  stage 1, so X is granted once the other entries' passes in the window are done.
+  X's own wake, grant and pass take at most 16 cycles.
+
+This gives 45 x (WALK_ENTRIES - 1) + 16 cycles, within 48 x WALK_ENTRIES. The
+bench asserts the bound in every run, from the last beat of each read to the
+response of every request that was waiting for it.
+
+8.4 Segment faults and merged requests
 --------------------------------------
 
 The segment walk's key holds the whole segment identity, so requests of different
@@ -560,13 +590,17 @@ the end of the test.
 
 WALK_ENTRIES is a parameter of 8 to 24, set to the value whose synthesised size is
 nearest the planned 48,000 cells. The AXI4 read ID stays 5 bits wide at any setting.
-WALK_ENTRIES is 18, which synthesizes to 47,258 cells against 49,136 at 19.
+WALK_ENTRIES is 18, which synthesized to 47,258 cells against 49,136 at 19 at the
+RTL freeze.
 
-The RTL is frozen at commit d1f7c54, and the outline with it. The outline follows
+The RTL was frozen at commit d1f7c54, and the outline with it. The outline follows
 from 7,627 um2 of cells with scan flops and 12,313 um2 of macros at 53%, which gives
-a core of 237.76 x 158.49 um (37,683 um2) in a die of 242.08 x 162.81 um
-(39,413 um2). After the freeze an RTL change needs a reason from a report, a review
-or a failing test.
+a core of 237.762 x 158.490 um (37,683 um2) in a die of 242.082 x 162.810 um
+(39,413 um2). The floorplan holds these numbers, so a rebuild keeps the outline.
+After the freeze an RTL change needs a reason from a report, a review or a failing
+test. One change followed, for the forward progress of replays (section 8.3 and
+review row LW-08): a secondary read that loses its slot to a fill waits in the
+pipeline instead of returning to the walk queue.
 
 12. Test
 ========

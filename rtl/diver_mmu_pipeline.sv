@@ -242,12 +242,21 @@ module diver_mmu_pipeline
     logic slot_fill_host;
     logic slot_steer;
     logic slot_replay;
+    logic steer_wait;
+    logic queue_wait;
+    logic steer_any;
 
     // Fill beats are never held, so they take the slot first. A secondary
-    // read that loses its slot to a fill is replayed from the walk queue.
+    // read that loses its slot to a fill waits in the steer register and
+    // takes the first slot without a fill, ahead of replays and new
+    // requests, so it never leaves the pipeline to go round again. Stages
+    // 0 to 3 hold while it waits. The token that reaches stage 3 in the
+    // next cycle can steer too and waits behind it in the steer queue;
+    // after that cycle only fills and secondary reads reach stage 3.
     assign fill_any         = fill_group | fill_host;
-    assign slot_replay_next = ~fill_any & ~steer_request & replay_available & ~replay_is_stage1;
-    assign hold_next        = fill_any | steer_request | (replay_available & ~replay_is_stage1);
+    assign steer_any        = steer_request | steer_wait | queue_wait;
+    assign slot_replay_next = ~fill_any & ~steer_any & replay_available & ~replay_is_stage1;
+    assign hold_next        = fill_any | steer_any | (replay_available & ~replay_is_stage1);
     assign inject_next      = ~hold_next & replay_available & replay_is_stage1;
     assign replay_grant     = slot_replay_next | inject_next;
 
@@ -258,12 +267,16 @@ module diver_mmu_pipeline
             slot_fill_host <= 1'b0;
             slot_steer     <= 1'b0;
             slot_replay    <= 1'b0;
+            steer_wait     <= 1'b0;
+            queue_wait     <= 1'b0;
         end else begin
             hold           <= hold_next;
             inject_replay  <= inject_next;
             slot_fill_host <= fill_host;
-            slot_steer     <= ~fill_any & steer_request;
+            slot_steer     <= ~fill_any & steer_any;
             slot_replay    <= slot_replay_next;
+            steer_wait     <= fill_any & steer_any;
+            queue_wait     <= steer_wait & (queue_wait | steer_request);
         end
     end
 
@@ -280,6 +293,12 @@ module diver_mmu_pipeline
         end else if (fill_host) begin
             group_next_address = fill_set;
             group_next_read    = 1'b0;
+        end else if (steer_wait) begin
+            group_next_address = ~steer.group_primary[7:0];
+            group_next_read    = 1'b1;
+        end else if (queue_wait) begin
+            group_next_address = ~steer_queue.group_primary[7:0];
+            group_next_read    = 1'b1;
         end else if (steer_request) begin
             group_next_address = ~stage3.group_primary[7:0];
             group_next_read    = 1'b1;
@@ -303,6 +322,8 @@ module diver_mmu_pipeline
     // ------------------------------------------------------------------------
 
     token_t      steer;
+    token_t      steer_queue;
+    token_t      steer_new;
     token_t      stage3_next;
     logic        stage3_host_fill;
     logic [35:0] stage3_host_page;
@@ -367,7 +388,6 @@ module diver_mmu_pipeline
     logic        page_fault;
     logic        fetch_secondary;
     logic        group_miss;
-    logic        steer_taken;
     logic [27:0] group_fetch;
     logic [40:0] group_address;
     logic [35:0] frame_rpn;
@@ -375,7 +395,6 @@ module diver_mmu_pipeline
 
     token_t      stage4;
     logic        stage4_pte_hit;
-    logic        stage4_need_secondary;
     logic        stage4_page_fault;
     logic        stage4_fetch_secondary;
     logic [35:0] stage4_frame_rpn;
@@ -396,7 +415,6 @@ module diver_mmu_pipeline
     assign page_fault             = lookup3 & ~group_hit & ~steer_request & searched_primary_new & searched_secondary_new;
     assign fetch_secondary        = stage3.pass & stage3.searched_primary;
     assign group_miss             = lookup3 & ~group_hit & ~steer_request & ~page_fault;
-    assign steer_taken            = steer_request & ~fill_any;
 
     assign group_fetch   = stage3_group_fetch;
     assign group_address = (stage3.guest ? guest_hpt_base : hpt_base) + {13'd0, group_fetch};
@@ -417,13 +435,42 @@ module diver_mmu_pipeline
 
     assign key_host = pte_hit ? frame_rpn : group_address[40:5];
 
-    // steered token, read again at the secondary set in the next cycle
+    // Steered token, read again at the secondary set in the first cycle
+    // without a fill. A waiting token keeps its register, and one that
+    // steers behind it waits in the queue; only stale bits move there.
+    always_comb begin
+        steer_new                    = stage3;
+        steer_new.stale              = stage3.stale | invalidate;
+        steer_new.pass               = 1'b1;
+        steer_new.searched_primary   = searched_primary_new;
+        steer_new.searched_secondary = searched_secondary_new;
+    end
+
     always_ff @(posedge clock) begin
-        steer                    <= stage3;
-        steer.stale              <= stage3.stale | invalidate;
-        steer.pass               <= 1'b1;
-        steer.searched_primary   <= searched_primary_new;
-        steer.searched_secondary <= searched_secondary_new;
+        if (steer_wait) begin
+            steer.stale <= steer.stale | invalidate;
+        end else if (queue_wait) begin
+            steer       <= steer_queue;
+            steer.stale <= steer_queue.stale | invalidate;
+        end else begin
+            steer       <= steer_new;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (steer_wait & steer_request) begin
+            steer_queue <= steer_new;
+        end else begin
+            steer_queue.stale <= steer_queue.stale | invalidate;
+        end
+    end
+
+    // Only the token behind a waiting one can steer before the queue drains
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (!(steer_request & queue_wait))
+                else $error("secondary read steered with the steer queue full");
+        end
     end
 
     always_ff @(posedge clock) begin
@@ -431,7 +478,7 @@ module diver_mmu_pipeline
             stage4.valid <= 1'b0;
         end else begin
             stage4                    <= stage3;
-            stage4.valid              <= stage3.valid & ~stage3_host_fill & ~steer_taken;
+            stage4.valid              <= stage3.valid & ~stage3_host_fill & ~steer_request;
             stage4.stale              <= stage3.stale | invalidate;
             stage4.searched_primary   <= searched_primary_new;
             stage4.searched_secondary <= searched_secondary_new;
@@ -440,7 +487,6 @@ module diver_mmu_pipeline
 
     always_ff @(posedge clock) begin
         stage4_pte_hit         <= pte_hit;
-        stage4_need_secondary  <= steer_request & fill_any;
         stage4_page_fault      <= page_fault;
         stage4_fetch_secondary <= fetch_secondary;
         stage4_frame_rpn       <= frame_rpn;
@@ -465,7 +511,6 @@ module diver_mmu_pipeline
 
     token_t      stage5;
     logic        stage5_pte_hit;
-    logic        stage5_need_secondary;
     logic        stage5_page_fault;
     logic        stage5_fetch_secondary;
     logic [35:0] stage5_frame_rpn;
@@ -488,7 +533,6 @@ module diver_mmu_pipeline
 
     always_ff @(posedge clock) begin
         stage5_pte_hit         <= stage4_pte_hit;
-        stage5_need_secondary  <= stage4_need_secondary;
         stage5_page_fault      <= stage4_page_fault;
         stage5_fetch_secondary <= stage4_fetch_secondary;
         stage5_frame_rpn       <= stage4_frame_rpn;
@@ -554,8 +598,6 @@ module diver_mmu_pipeline
                 exit_address     = stage5_host_address;
                 exit_replay_pass = stage5.pass;
             end
-        end else if (stage5_need_secondary) begin
-            exit_action = EXIT_SECONDARY;
         end else if (stage5_page_fault) begin
             respond = 1'b1;
             fault   = FAULT_PAGE;
@@ -616,6 +658,6 @@ module diver_mmu_pipeline
         end
     end
 
-    assign empty = ~(stage1.valid | stage2.valid | slot_steer | stage3.valid | stage3_host_fill | stage4.valid | stage5.valid);
+    assign empty = ~(stage1.valid | stage2.valid | slot_steer | steer_wait | queue_wait | stage3.valid | stage3_host_fill | stage4.valid | stage5.valid);
 
 endmodule

@@ -28,10 +28,9 @@ package diver_mmu_pkg;
     // Stage 6 exits
     // ------------------------------------------------------------------------
 
-    localparam logic [1:0] EXIT_RELEASE   = 2'd0;
-    localparam logic [1:0] EXIT_RESTART   = 2'd1;
-    localparam logic [1:0] EXIT_SECONDARY = 2'd2;
-    localparam logic [1:0] EXIT_WALK      = 2'd3;
+    localparam logic [1:0] EXIT_RELEASE = 2'd0;
+    localparam logic [1:0] EXIT_RESTART = 2'd1;
+    localparam logic [1:0] EXIT_WALK    = 2'd3;
 
     // merge outcome of a walk exit
     localparam logic [1:0] MERGE_LEAD   = 2'd0;

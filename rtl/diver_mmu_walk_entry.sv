@@ -178,14 +178,6 @@ module diver_mmu_walk_entry
                             searched_primary_next   = 1'b0;
                             searched_secondary_next = 1'b0;
                         end
-                        // A primary read with no valid tag searched nothing,
-                        // so the replay reads both groups again. Its walk key
-                        // then comes from reads made after any walk that
-                        // ended while it waited.
-                        EXIT_SECONDARY: begin
-                            state_next       = STATE_REPLAY;
-                            replay_pass_next = exit_token.searched_primary;
-                        end
                         default: begin
                             take_walk = 1'b1;
                             case (exit_merge)
