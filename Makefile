@@ -175,7 +175,7 @@ clean-flow:
 # Netlist of a saved stage and its equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-# make eqcheck proves the placed netlist; make eqcheck STAGE=6_final proves
+# make equiv proves the placed netlist; make equiv STAGE=6_final proves
 # the final netlist of the views.
 $(F)/%.v: $(F)/%.odb flow/netlist.tcl
 	NETLIST_STAGE=$* $(call pnr,netlist,$*_netlist)
@@ -184,8 +184,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP).v: $(F)/6_final.odb ;
 
 EQUIV_NETLIST = $(if $(filter 6_final,$(STAGE)),$(VIEWS_DIR)/$(DESIGN_TOP).v,$(F)/$(STAGE).v)
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(F)/1_synth.v
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(F)/1_synth.v
 	$(EQUIV) $(EQUIV_NETLIST) $(F) $(F)/equiv_$(STAGE)
 
 # ----------------------------------------------------------------------------
@@ -341,7 +341,7 @@ check-ir: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one fails, and the last line counts them.
-CI_STEPS = bench place flow-check eqcheck early check-floorplan selftest-quick
+CI_STEPS = bench place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:
@@ -380,7 +380,7 @@ signoff:
 	$(MAKE) views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks eqcheck STAGE=6_final || status=1; \
+	$(MAKE) -k checks equiv STAGE=6_final || status=1; \
 	exit $$status
 
 model:
