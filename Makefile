@@ -168,6 +168,30 @@ timing: $(F)/$(STAGE).odb
 	    || { tail -30 $(F)/$(STAGE)_$(MODE)_$(CORNER).log; exit 1; }
 	@grep -E "^worst slack|^tns" $(F)/$(STAGE)_$(MODE)_$(CORNER).log
 
+# ----------------------------------------------------------------------------
+# Worst path of each class in each mode and corner: make path-classes
+# ----------------------------------------------------------------------------
+
+# On the final database with sign-off's parasitics of each corner by default.
+CLASS_ODB      ?= $(F)/6_final.odb
+CLASS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLASS_OUT      ?= $(F)/path_classes.tsv
+
+.PHONY: path-classes
+path-classes:
+	@rm -f $(CLASS_OUT)
+	@for mode in func shift; do \
+	    for corner in slow typical fast; do \
+	        tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	        log=$(F)/path_classes_$${mode}_$$tag.log; \
+	        CLASS_ODB=$(CLASS_ODB) CLASS_SPEF=$(CLASS_SPEF_DIR)/$$tag.spef CLASS_MODE=$$mode CLASS_CORNER=$$corner \
+	            $(PNR) -log $$log scripts/path_classes.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
+	        grep -c "^class" $$log | grep -qx 7 || { echo "path-classes: $$log lacks a class"; exit 1; }; \
+	        grep "^class" $$log | sed "s/^class/$$mode\t$$tag/" >> $(CLASS_OUT); \
+	    done; \
+	done
+	@column -t -s "$$(printf '\t')" $(CLASS_OUT)
+
 clean-flow:
 	rm -rf $(F)
 
