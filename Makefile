@@ -397,15 +397,23 @@ ci:
 
 MODEL_DIR ?= build/model
 
-.PHONY: signoff model
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. make
+# release runs the release bars on the same build, in a folder of its own.
+SIGNOFF_FLAGS ?=
+RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
+
+.PHONY: signoff release model
 # From a clean checkout: views, the sign-off command, then the project's
 # checks and the proof of the final netlist. All three run before it fails.
 signoff:
 	$(MAKE) views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks equiv STAGE=6_final || status=1; \
 	exit $$status
+
+release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
 
 model:
 	sh model/check.sh model/runs.txt $(MODEL_DIR)
