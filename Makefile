@@ -121,8 +121,9 @@ $(F)/6_final.odb: $(F)/6_final.stamp
 # ----------------------------------------------------------------------------
 
 # finish.tcl writes the netlist, abstract, parasitics and chain order. Each
-# timing model and each mode's constraints come from a session of their own,
-# one corner loaded at a time; KLayout merges the GDS.
+# timing model, one for each mode and corner that the chip times, and each
+# mode's constraints come from a session of their own, with one corner
+# loaded; KLayout merges the GDS.
 view = VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(call pnr,views,6_views_$(1)_$(2)_$(3))
 
 $(F)/6_views.stamp: $(F)/6_final.odb FORCE
@@ -132,6 +133,9 @@ $(F)/6_views.done: $(F)/6_views.stamp
 	$(call view,liberty,func,slow)
 	$(call view,liberty,func,typical)
 	$(call view,liberty,func,fast)
+	$(call view,liberty,shift,slow)
+	$(call view,liberty,shift,typical)
+	$(call view,liberty,shift,fast)
 	$(call view,sdc,func,slow)
 	$(call view,sdc,shift,slow)
 	GDS_DEF=$(F)/6_final.def GDS_OUT=$(VIEWS_DIR)/$(DESIGN_TOP).gds \
@@ -359,6 +363,51 @@ check-ir: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(F)/power_sources.toml \
 	    --workload-vcd $(CHECK_DIR)/workload/activity.vcd --shift-vcd $(CHECK_DIR)/scan_shift/shift.vcd \
 	    --out $(CHECK_DIR)/ir
+
+# ----------------------------------------------------------------------------
+# Hand-off views as their users read them: make views-check
+# ----------------------------------------------------------------------------
+
+# Each check prints its lines for the release run's record, and all run
+# before the target fails. The models must show every port, and arcs at
+# every port that a mode times: a port held by case analysis, an unread
+# input or a constant output of the sign-off configuration has none, nor
+# have scan_out in func (held at 0) and l2_rready in shift (held at 1 while
+# test mode holds the resets off). The chain order is held to the shift
+# simulation of the checks.
+VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
+VIEW_LIBS        = $(foreach mode,func shift,$(foreach tag,SS TT FF,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(tag).lib))
+VIEW_CHECKS      = check-view-lef check-view-liberty check-view-timing check-view-chains
+
+.PHONY: views-check port-figures $(VIEW_CHECKS)
+views-check:
+	@status=0; \
+	for check in $(VIEW_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+check-view-lef: $(F)/6_views.done
+	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --netlist $(FINAL_NETLIST) \
+	    --layout $(FINAL_DEF) --sources $(F)/power_sources.toml
+
+check-view-liberty: $(F)/6_views.done
+	$(PYTHON) scripts/check_views.py liberty --lib $(VIEW_LIBS) --netlist $(FINAL_NETLIST) \
+	    --sdc-dir $(VIEWS_DIR) --allow $(SIGNOFF_CONFIG) --quiet func scan_out --quiet shift l2_rready
+
+check-view-timing: $(F)/6_views.done
+	@mkdir -p $(VIEWS_CHECK_DIR)/timing
+	VIEW_DEF=$(FINAL_DEF) VIEW_DIR=$(VIEWS_DIR) VIEW_SDC_FUNC=$(FUNC_SDC) VIEW_SDC_SHIFT=$(SHIFT_SDC) \
+	    VIEW_OUT=$(VIEWS_CHECK_DIR)/timing $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl
+
+check-view-chains: $(F)/6_views.done $(CHECK_DIR)/scan_shift/shift.vcd
+	$(PYTHON) scripts/check_views.py chains --scandef $(CHAIN_FILE) --flow-chains $(F)/scan_chains.txt \
+	    --shift-log $(CHECK_DIR)/scan_shift/scan_shift.log --netlist $(FINAL_NETLIST)
+
+# Clock arrival at the lsu_ and l2_ port registers, their budgets and the
+# pin order, for the interface owners
+port-figures: $(F)/6_views.done
+	@mkdir -p $(VIEWS_CHECK_DIR)/port_clock
+	FIGURES_DEF=$(FINAL_DEF) FIGURES_SPEF=$(FINAL_SPEF) FIGURES_SDC_FUNC=$(FUNC_SDC) FIGURES_SDC_SHIFT=$(SHIFT_SDC) \
+	    FIGURES_OUT=$(VIEWS_CHECK_DIR)/port_clock $(LAYOUT_SHELL) -no_init scripts/port_clock_figures.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration: make ci

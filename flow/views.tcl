@@ -14,6 +14,12 @@ read_libraries $corner
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
 
+# Parasitics come ahead of the constraints, as sign-off reads them, since
+# each port budget counts from the register nearest the mean clock arrival
+# that the constraints find when they are read.
+set_wire_values
+read_spef $flow_dir/6_final.spef
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -34,8 +40,6 @@ if {$kind eq "liberty"} {
 } else {
     read_sdc $sdc
 }
-set_wire_values
-read_spef $flow_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
 # View
@@ -43,7 +47,7 @@ read_spef $flow_dir/6_final.spef
 
 set tag [dict get $corner_tag $corner]
 if {$kind eq "liberty"} {
-    write_timing_model -library_name ${top}_$tag -cell_name $top $views_dir/${top}_$tag.lib
+    write_timing_model -library_name ${top}_${mode}_$tag -cell_name $top $views_dir/${top}_${mode}_$tag.lib
     report_worst_slack -max
     report_worst_slack -min
 } else {

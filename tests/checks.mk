@@ -48,14 +48,17 @@ endef
 
 .PHONY: selftest selftest-quick selftest-floorplan selftest-vt selftest-clock selftest-ir \
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
-        selftest-bist-netlist selftest-workload
+        selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
+        selftest-view-chains selftest-view-timing selftest-view-outside
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
-                selftest-scan selftest-bist selftest-workload
+                selftest-scan selftest-bist selftest-workload selftest-view-lef selftest-view-liberty \
+                selftest-view-chains
 
 # And those built from the flow's own results
-selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist
+selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
+          selftest-view-outside
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -137,3 +140,53 @@ selftest-workload:
 	$(call expect_fail,workload_vcd,"cannot read", \
 	    sh scripts/workload_vcd.sh $(SELFTEST_DIR)/workload $(CASES)/reset_x/no_such_netlist.v \
 	    $(SELFTEST_DIR)/workload/activity.vcd)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+selftest-view-lef:
+	$(call expect_fail,view_lef,"side lsu_" "side l2_" "covered only M3" "VDD on M8" "first scan_en", \
+	    $(PYTHON) scripts/check_views.py lef --lef $(CASES)/views/bad_abstract.lef --netlist $(CASES)/views/tiny.v \
+	    --layout $(CASES)/views/tiny.def --sources $(CASES)/views/tiny_sources.toml)
+
+selftest-view-liberty:
+	$(call expect_fail,view_liberty,"missing func FF" "directions differ" "lsu_a lacks hold_rising" \
+	    "l2_z lacks rising_edge" "no early and late", \
+	    $(PYTHON) scripts/check_views.py liberty --top tiny --modes func --lib $(CASES)/views/tiny_func_SS.lib \
+	    --netlist $(CASES)/views/tiny.v --sdc-dir $(CASES)/views --allow $(CASES)/views/tiny_allow.toml)
+
+selftest-view-chains:
+	$(call expect_fail,view_chains,"chain_2 missing" "runs from scan_in\[1\] to scan_out\[2\]" "first plain" \
+	    "chain_0 differs" "simulated 1", \
+	    $(PYTHON) scripts/check_views.py chains --scandef $(CASES)/views/bad.scandef \
+	    --flow-chains $(CASES)/views/tiny_chains.txt --shift-log $(CASES)/views/shift_record.txt --netlist $(CASES)/views/tiny.v)
+
+# The final views with two faults: the func constraints widen the lsu_
+# input budget, and the SS model is the TT one under the SS name. One mode
+# and corner is enough to show both.
+VIEW_CASE = $(SELFTEST_DIR)/view_timing/views
+
+selftest-view-timing: $(FINAL_NETLIST)
+	@rm -rf $(VIEW_CASE) && mkdir -p $(VIEW_CASE)
+	@for file in $(VIEWS_DIR)/*; do ln -s $(abspath $(VIEWS_DIR))/$${file##*/} $(VIEW_CASE)/; done
+	@rm $(VIEW_CASE)/diver_mmu_func.sdc $(VIEW_CASE)/diver_mmu_func_SS.lib
+	sed -f $(CASES)/views/budget.sed $(VIEWS_DIR)/diver_mmu_func.sdc > $(VIEW_CASE)/diver_mmu_func.sdc
+	ln -s $(abspath $(VIEWS_DIR))/diver_mmu_func_TT.lib $(VIEW_CASE)/diver_mmu_func_SS.lib
+	$(call expect_fail,view_timing,"func SS setup: handed-off SDC" "func SS setup: model", \
+	    VIEW_MODES=func VIEW_CORNERS=slow VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_DIR=$(VIEW_CASE) \
+	    VIEW_SDC_FUNC=constraints/diver_mmu_func.sdc VIEW_SDC_SHIFT=constraints/diver_mmu_shift.sdc \
+	    VIEW_OUT=$(SELFTEST_DIR)/view_timing/out $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl)
+
+# The final views with func constraints that read a file of their own
+VIEW_OUTSIDE = $(SELFTEST_DIR)/view_outside/views
+
+selftest-view-outside: $(FINAL_NETLIST)
+	@rm -rf $(VIEW_OUTSIDE) && mkdir -p $(VIEW_OUTSIDE)
+	@for file in $(VIEWS_DIR)/*; do ln -s $(abspath $(VIEWS_DIR))/$${file##*/} $(VIEW_OUTSIDE)/; done
+	@rm $(VIEW_OUTSIDE)/diver_mmu_func.sdc
+	sed -f $(CASES)/views/outside.sed $(VIEWS_DIR)/diver_mmu_func.sdc > $(VIEW_OUTSIDE)/diver_mmu_func.sdc
+	$(call expect_fail,view_outside,"runs 'source'", \
+	    VIEW_MODES=func VIEW_CORNERS=slow VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_DIR=$(VIEW_OUTSIDE) \
+	    VIEW_SDC_FUNC=constraints/diver_mmu_func.sdc VIEW_SDC_SHIFT=constraints/diver_mmu_shift.sdc \
+	    VIEW_OUT=$(SELFTEST_DIR)/view_outside/out $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl)
