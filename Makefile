@@ -453,12 +453,13 @@ RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 
 .PHONY: signoff release model
 # From a clean checkout: views, the sign-off command, then the project's
-# checks and the proof of the final netlist. All three run before it fails.
+# checks, the checks of the views and the proof of the final netlist. All
+# run before it fails.
 signoff:
 	$(MAKE) views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks equiv STAGE=6_final || status=1; \
+	$(MAKE) -k checks views-check equiv STAGE=6_final || status=1; \
 	exit $$status
 
 release:
