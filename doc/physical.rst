@@ -100,9 +100,11 @@ test_clk edges to load           about 2,380 (5.9 us)   2,725 (6.8 us)
 The load takes 682 shifts of group 0, the last at edge 4 x 681 + 1.
 
 Group membership is decided by placement. The core is cut from west to east
-into four regions of equal register count, and group g takes the g-th region
-and chains 4g to 4g+3. The registers behind the divider gate stay together in
-one group, and the cut moves around them. Each group's scan pins stand on the
+into four regions of equal register count. The registers behind the divider
+gate stay together in group 2, which takes the region that holds most of them,
+and the cut moves around them. Groups 0, 1 and 3 take the other regions from
+west to east, so on the current layout the groups lie 0, 2, 1, 3 from west to
+east. Group g holds chains 4g to 4g+3, and each group's scan pins stand on the
 south edge below its region, so no chain crosses the block.
 
 4.2 Rotation and capture
