@@ -23,17 +23,27 @@ Model                         Scope
                               table, and a message that its state does not expect is an error.
 ``walk_pipeline.m``           The lookup pipeline cycle by cycle. Stages 0 to 6, the skid
                               register, the hold of stages 0 to 3, the macro read slot, the
-                              secondary steering, the merge check at stage 4, the merge
-                              window, replays at stages 1 and 3, the read rule of each set,
-                              fills over four beats through the beat register, the SLB, the
-                              group-cache sets and the walk entries.
+                              secondary steering with the steer register and steer queue,
+                              the merge check at stage 4, the merge window, replays at
+                              stages 1 and 3, the read rule of each set, fills over four
+                              beats through the beat register, the SLB, the group-cache
+                              sets and the walk entries.
 ============================  ====================================================================
 
 The message model covers messages for a miss, merge, read, beat, install, wake,
 replay, flush, configuration write, configuration reset, core reset and read error.
 It takes the merge window as exact, so that every request that looked before an
 install and reaches the merge check after it is caught. The pipeline model checks
-the window in cycles.
+the window in cycles. The message model has no read slot, so a secondary read there
+always follows its primary read in the same pass.
+
+The pipeline model follows the slot rule of the RTL of commit 4eab5c1. A secondary
+read that loses its slot to a fill beat waits in the steer register and takes the
+first cycle without a fill, ahead of replays and new requests, while stages 0 to 3
+hold. The one request that reaches the compare in the next cycle can steer too, and
+waits behind it in the steer queue. The earlier rule, in which the lost secondary
+read sent its request back to the walk queue, stays in the model as a bad input
+(``STEER_WAIT=0``).
 
 2. Sizes
 ========
@@ -55,10 +65,12 @@ invalidations a run              1                   1
 read errors                      any beat            any beat
 core and configuration resets    1 and 1             none
 L2 idle cycles with a read out   any                 at most 2
+steer register, steer queue      none                1 and 1
 ===============================  ==================  ==================
 
 Runs at three entries, listed in section 4, each leave something out so that they
-finish within five minutes.
+finish within five minutes. The steer queue is used only at three entries, since two
+requests steer while the walk of a third entry sends the fill beat that holds them.
 
 Table versions change at an invalidation. Before it, page A has its PTE in beat 0 of
 its primary group and page B in the last beat of its secondary group. After it, page
@@ -91,7 +103,11 @@ a replay woken by a fill finds its group      no replay condition in the read ru
 a follower is woken by the walk it joined     no wake of a follower that joins in the end cycle
 (pipeline model)                              (``pipeline_join_wake``)
 a request passes the pipeline more often      replays evicted before they read
-than its walks allow                          (``messages_replay_livelock``, ``pipeline_window_livelock``)
+than its walks allow                          (``messages_replay_livelock``, ``pipeline_window_livelock``),
+                                              a lost secondary read returns its request to the
+                                              walk queue (``pipeline_steer_return``)
+a secondary read steers with the steer        no steer queue register (``pipeline_steer_queue``)
+queue full (pipeline model)
 deadlock                                      waiting walks counted by the read rule
                                               (``messages_set_rule_waiting``), a read error wakes nobody
                                               (``pipeline_fault_wake``)
@@ -99,42 +115,67 @@ every request can respond (liveness)          the same two with deadlock detecti
                                               (``messages_set_rule_liveness``, ``pipeline_fault_liveness``)
 ============================================  ============================================================
 
-The pass bound is 5 in the message model and 7 in the pipeline model. It is reset
-when an invalidation restarts a request. Liveness is Rumur's, so the state with every
-entry free must be reachable from every state. Invalidations and resets are bounded,
-so the property holds its meaning in the states where they are spent.
+A request passes the pipeline once when it is accepted and once after each wake, by
+the end of a walk or by a merge window. It needs at most a segment walk and walks of
+its two groups, so the pass bound is four in both models. That is the count of the
+specification's section 8.3 without host walks, which the models leave out. A
+secondary read, with any wait for its slot, belongs to the pass of its primary read.
+The pipeline model therefore counts a pass when a request is accepted or enters
+stage 1 or stage 3 from the walk queue, and a return to the walk queue for a lost
+slot counts as a pass. Runs ``messages_pass_bound`` and ``pipeline_pass_bound`` set
+the bound to three and fail, so four passes are reached at these sizes. The count is
+reset when an invalidation restarts a request.
+
+The steer queue check is the one that the RTL asserts. A request that steers while a
+secondary read waits in the steer queue is an error.
+
+Liveness is Rumur's, so the state with every entry free must be reachable from every
+state. Invalidations and resets are bounded, so the property holds its meaning in the
+states where they are spent.
 
 4. Results
 ==========
 
-The figures below come from one run of ``make model``. Times are wall-clock seconds
-of the verifier on eight threads, without the 10 s or so that each run takes to
-generate and compile.
+The figures below come from one run of ``model/check.sh`` over the whole of
+``model/runs.txt`` on 2026-12-20, with the models of the working tree of that date
+and the slot rule of commit 4eab5c1. Times are wall-clock seconds of the verifier on
+four threads, without the 10 s or so that each run takes to generate and compile.
 
 =========================  =======  ==========  ==========  =======  ================================
 Run                        Entries  State bits  States      Seconds  Leaves out
 =========================  =======  ==========  ==========  =======  ================================
 messages                   2        184         1,001,160   13
-messages_3                 3        230         2,130,227   37       invalidations, resets
-messages_3_invalidation    3        247         20,319,495  58       read errors, resets, liveness
-pipeline                   2        250         845,711     35
-pipeline_3                 3        308         246,706     14       invalidations, read errors
-pipeline_3_errors          3        308         5,638,600   36       invalidations, liveness
-pipeline_3_invalidation    3        329         5,311,254   25       read errors, liveness
+messages_3                 3        230         2,130,227   42       invalidations, resets
+messages_3_invalidation    3        247         20,319,495  100      read errors, resets, liveness
+pipeline                   2        256         850,243     44
+pipeline_3                 3        317         248,799     15       invalidations, read errors
+pipeline_3_errors          3        317         5,632,224   64       invalidations, liveness
+pipeline_3_invalidation    3        338         5,374,089   50       read errors, liveness
 =========================  =======  ==========  ==========  =======  ================================
 
-All seven report no error, and all 24 bad inputs fail on the check that names them.
-The whole table, with generation and compilation, took 12 min 45 s. The last three
-runs have the liveness check turned off (``CHECK_LIVENESS=0``). With it, each
-searched its states within 90 s but gave no result within 300 s, because Rumur's
-final liveness pass over 5 to 20 million states is slow.
+All seven report no error. Both pass-bound runs and all 26 bad inputs fail on the
+check that names them. Bad inputs ``pipeline_steer_return`` and
+``pipeline_steer_queue`` fail within 2 s, and the longest bad input is
+``pipeline_window_livelock`` at 119 s on one thread. The whole table, with
+generation and compilation, took 15 min 51 s.
+
+State counts on four threads can vary from run to run. Run ``pipeline_3_errors``
+gave 5,638,600 states in an earlier run of the same models, and every other run
+repeated its count exactly.
+
+The last three runs have the liveness check turned off (``CHECK_LIVENESS=0``). They
+were not run with it for this table. With the models of the previous slot rule on
+eight threads, each searched its states within 90 s but gave no result within 300 s,
+because Rumur's final liveness pass over 5 to 20 million states is slow.
 
 5. Findings
 ===========
 
 Two rules of the specification fail as written, and it leaves open a third case in
-which the model goes wrong. Each trace is the shortest that Rumur finds, and each
-becomes a bench test. Edges are counted from reset.
+which the model goes wrong. The earlier slot rule for a lost secondary read breaks
+the bound on passes, and the slot rule that replaced it needs its second register.
+Each trace is the shortest that Rumur finds, and each becomes a bench test. Edges
+are counted from reset.
 
 5.1 Merge window counted in cycles
 ----------------------------------
@@ -178,7 +219,9 @@ Group 2's window stays open at edge 34 because the fill beats of group 0 held th
 pipeline. A request that missed set 0 during that fill is woken into it and reads
 part of group 0 at edge 35. A replay that then trusts the set ends in a page fault on
 a present page (``messages_window_page_fault``), and one that treats the miss as new
-passes the bound on pipeline passes (``pipeline_window_livelock``).
+passes the bound on pipeline passes (``pipeline_window_livelock``). At three entries
+that takes a read error as well, and without one the request stays within four
+passes.
 
 The fix is for the read rule also to wait while a walk that ended on the same cache
 index is in its merge window. The bench test runs three requests on one set with the
@@ -202,6 +245,51 @@ The fix is for the wake to include a follower that joins in the end cycle. The b
 test times a second miss to one segment, and one to one group, so that it reaches
 stage 4 at the edge of the last beat.
 
+5.4 Secondary read lost to a fill
+---------------------------------
+
+Under the earlier rule, a secondary read that lost its slot to a fill beat went on to
+stage 6 and returned its request to the walk queue. The replay read the primary group
+again unless it had been searched with no match. Run ``pipeline_steer_return`` (two
+entries) restores that rule, and request A2 loses its secondary read twice to the
+fill of one group.
+
+#. A1 and A2 of page A miss the SLB. A1's segment walk installs at edge 12, and A2
+   is woken by its merge window and replays from stage 1 at edge 16.
+#. A1 misses both sets and leads the walk of group 0. Its first beat reaches the
+   beat register at edge 21.
+#. A2 finds set 0 empty and steers at edge 21. The beat takes its slot, and A2 is
+   back in the walk queue at edge 23, after its second pass.
+#. A2 replays at stage 3 at edge 24, finds set 0 filling, steers, and loses the slot
+   to the third beat. Its fourth pass starts at edge 28.
+#. A2 misses both sets at edge 31 and is woken by the merge window of group 0. Its
+   replay would be a fifth pass, one beyond the bound.
+
+Fill beats of other walks could land in the slot on every round, so the earlier rule
+has no bound. With the rule of section 1, A2 waits in the steer register for the
+first cycle without a beat, and no request passes more than four times in any full
+run. The bench test for this case has to land fill beats in the secondary read slots
+of replays while every walk queue entry leads a walk, and check the bound of the
+specification's section 8.3 on every wake.
+
+5.5 Two secondary reads held by one fill
+----------------------------------------
+
+The request one cycle behind a waiting secondary read can steer before stages 0 to 3
+hold. Run ``pipeline_steer_queue`` (three entries) removes the steer queue register
+and shows it.
+
+#. A1 leads the walk of group 0 and issues its read at edge 20.
+#. A2 finds set 0 empty and steers at edge 21, as the first beat of group 0 reaches
+   the beat register.
+#. The beat takes the slot at edge 22, so A2 waits in the steer register. A3, one
+   cycle behind A2, finds set 0 filling and steers in the same edge.
+
+With the queue register, A3 waits behind A2 and reads after it. No third request
+steers in any full run at three entries. The bench test for this case has to send
+three misses to one set in consecutive cycles while a walk of that set returns its
+first beat, and check that the assertion of the RTL stays silent.
+
 6. Decisions
 ============
 
@@ -210,11 +298,13 @@ proposed for the specification.
 
 #. The merge check is at stage 4 for segment and group misses. A segment miss goes
    through stages 2 and 3 without a read.
-#. The read slot goes to a fill beat first, then a secondary read, then a replay at
-   stage 3, then the request at stage 3, lowest entry first. Any of the first three
-   holds stages 0 to 3 for the cycle.
-#. A secondary read waits in its entry, so several can wait while fill beats take
-   the slot. Its read follows the primary compare at once when the slot is free.
+#. The read slot goes to a fill beat first, then a waiting secondary read, then a
+   replay at stage 3 (lowest entry first), then the request at stage 3. Any of the
+   first three holds stages 0 to 3 for the cycle.
+#. A secondary read waits in the steer register while fill beats take the slot, and
+   a second one waits behind it in the steer queue. The register reads first. The
+   read follows the primary compare at once when the slot is free. A waiting read
+   belongs to the pass of its primary read.
 #. A replay or restart from stage 1 enters in a cycle without a hold, holding stage
    0 only, ahead of new requests.
 #. A beat is captured in a beat register and written one cycle later, so the hold
@@ -227,10 +317,11 @@ proposed for the specification.
    ended in a fault starts a new walk.
 #. An invalidation closes every merge window. In the cycle an invalidation takes
    effect it wins over a set's last beat and an SLB install.
-#. Stale requests restart at stage 4 or stage 6. Stale entries outside the pipeline
-   restart at once, except a leader with its read outstanding, which restarts after
-   its last beat. A request accepted at the edge at which an invalidation takes
-   effect is not stale.
+#. Stale requests restart at stage 4 or stage 6, and a stale secondary read keeps
+   its place in the steer register or queue until it has read. Stale entries outside
+   the pipeline restart at once, except a leader with its read outstanding, which
+   restarts after its last beat. A request accepted at the edge at which an
+   invalidation takes effect is not stale.
 #. The read rule ignores stale walks, since they write nothing. Segment walks have
    no read rule.
 #. A segment walk installs at its last beat, and only when no beat returned an
@@ -252,17 +343,23 @@ three and five dependent reads are unchecked. Segment and partition faults, a wr
 of CTRL.ENABLE to 0 without an invalidation, BIST, AR back-pressure and the cfg_clk
 crossing are left out, and an invalidation takes effect in one step. No group is the
 primary of one page and the secondary of another, so a merge across hash roles is
-not exercised. The pipeline model has no core or configuration reset. Without the
-replay condition of the read rule the pipeline model at three entries finds no
-error, so that condition is shown failing in the message model only. Latency and
-throughput figures are left to the testbench.
+not exercised. The pipeline model has no core or configuration reset. Host-cache
+fills, which also hold back a secondary read in the RTL, are left out with the host
+walks. The steer queue is checked at three entries only. A trial run that let
+replays go ahead of waiting secondary reads found no overflow at two or three
+entries, so the model does not show that order to be necessary, and it is not among
+the bad inputs. The cycle bound of the specification's section 8.3 is left to the
+testbench, as the model counts passes and not cycles. Without the replay condition
+of the read rule the pipeline model at three entries finds no error, so that
+condition is shown failing in the message model only. Latency and throughput figures
+are left to the testbench.
 
 8. Running
 ==========
 
 ``make model`` runs every line of ``model/runs.txt`` through ``model/check.sh``,
 which writes the generated C, binaries and logs to ``build/model/``. Full runs and
-the two liveness bad inputs use eight threads. The other bad inputs use one, which
-gives the shortest trace. Each bad input must fail on the check named in its line,
-and a run past 300 s fails. ``make model-run RUN=NAME`` runs named lines only. The
-target is not part of CI.
+the two liveness bad inputs use four threads. The other bad inputs and the two
+pass-bound runs use one, which gives the shortest trace. Each bad input must fail on
+the check named in its line, and a run past 300 s fails. ``make model-run RUN=NAME``
+runs named lines only. The target is not part of CI.

@@ -9,7 +9,7 @@ const
   CONFIG_EVENTS     : 2;
   RESET_EVENTS      : 1;
   ERRORS            : 1;
-  PASS_LIMIT        : 5;
+  PASS_LIMIT        : 4;
   CHECK_LIVENESS    : 1;
 
   -- design rules, 1 as proposed and 0 for a bad input (SET_RULE 2 also

@@ -8,7 +8,7 @@ const
   EPOCH_LAST        : 1;
   SKIP_LIMIT        : 2;
   WINDOW            : 3;
-  PASS_LIMIT        : 7;
+  PASS_LIMIT        : 4;
   ERRORS            : 1;
   SEGMENTS          : 2;
   CHECK_LIVENESS    : 1;
@@ -26,6 +26,8 @@ const
   WINDOW_ADVANCES   : 1;
   WINDOW_SET_RULE   : 1;
   REPLAY_TAG_CHECK  : 1;
+  STEER_WAIT        : 1;
+  STEER_QUEUE       : 1;
 
   -- claim of the specification that a replay finds its group
   CHECK_REPLAY      : 1;
@@ -70,6 +72,7 @@ type
     read       : read_t;
     data       : origin_t;
     result     : fault_t;
+    lost       : boolean;
 
     -- walk
     kind       : kind_t;
@@ -123,6 +126,7 @@ var
   window      : array [entry_t] of window_record;
   pipe        : array [stage_t] of slot_t;
   skid        : slot_t;
+  steer       : array [0 .. 1] of slot_t;
   cache       : array [set_t] of set_record;
   slb         : array [0 .. 1] of slb_record;
   slb_next    : 0 .. 1;
@@ -246,6 +250,7 @@ begin
     undefine x.read;
     undefine x.data;
     undefine x.result;
+    undefine x.lost;
   end;
 end;
 
@@ -262,15 +267,13 @@ begin
   end;
 end;
 
-procedure EnterPipe(e : entry_t; fresh : boolean);
+procedure EnterPipe(e : entry_t);
 begin
   alias x : entry[e] do
     x.state := PIPE;
-    if fresh then
-      ClearPass(e);
-      for r : role_t do
-        x.looked[r] := false;
-      end;
+    ClearPass(e);
+    for r : role_t do
+      x.looked[r] := false;
     end;
     ClearWalk(e);
     assert x.passes < PASS_LIMIT "a request passes the pipeline more often than its walks allow";
@@ -405,6 +408,19 @@ begin
   end;
 end;
 
+-- The steer register takes a secondary read first and the steer queue the
+-- one behind it. Without STEER_QUEUE the register is alone.
+procedure SteerPush(e : entry_t);
+begin
+  if steer[0] = ENTRY_COUNT then
+    steer[0] := e;
+  elsif steer[1] = ENTRY_COUNT & STEER_QUEUE = 1 then
+    steer[1] := e;
+  else
+    error "a secondary read steers with the steer queue full";
+  end;
+end;
+
 -- onward is set when the request goes on to stage 5
 procedure Stage4(e : entry_t; var onward : boolean);
 begin
@@ -432,6 +448,7 @@ begin
       if !x.searched[other(x.role)] & !x.looked[other(x.role)] then
         x.role  := other(x.role);
         x.state := SECOND;
+        SteerPush(e);
       elsif x.searched[PRIMARY] & x.searched[SECONDARY] then
         x.result := FAULT_PAGE;
         onward   := true;
@@ -452,11 +469,32 @@ end;
 -- Stage 6 response
 -- ============================================================================
 
+-- Old rule of STEER_WAIT 0: the walk queue replays a lost secondary read
+-- from stage 3, at the secondary group once the primary was searched with no
+-- match and at the primary otherwise.
+procedure ReturnLost(e : entry_t);
+begin
+  alias x : entry[e] do
+    ClearPass(e);
+    ClearWalk(e);
+    x.state     := WOKEN;
+    x.resume    := RESUME_READ;
+    x.installed := false;
+    if x.searched[PRIMARY] then
+      x.role := SECONDARY;
+    else
+      x.role := PRIMARY;
+    end;
+  end;
+end;
+
 procedure Respond(e : entry_t);
 begin
   alias x : entry[e] do
     if x.stale & STALE_BIT = 1 & STALE_AT_RESPONSE = 1 then
       Restart(e);
+    elsif !isundefined(x.lost) then
+      ReturnLost(e);
     else
       switch x.result
       case FAULT_NONE:
@@ -633,7 +671,7 @@ begin
       alias x : entry[e] do
         switch x.state
         case FREE, DRAIN:
-        case PIPE:
+        case PIPE, SECOND:
           x.stale := true;
         case LEAD_READ:
           x.state := DRAIN;
@@ -649,7 +687,7 @@ begin
               end;
             end;
           end;
-        case SECOND, LEAD_WAIT, FOLLOW, WOKEN:
+        case LEAD_WAIT, FOLLOW, WOKEN:
           Restart(e);
         end;
       end;
@@ -679,6 +717,7 @@ end;
 procedure Cycle(request : 0 .. 2; beat_id : slot_t; bad : boolean; invalidate : boolean);
 var old       : array [stage_t] of slot_t;
 var owner     : slot_t;
+var lost      : slot_t;
 var fill      : boolean;
 var hold      : boolean;
 var inject    : slot_t;
@@ -711,13 +750,24 @@ begin
       fill := true;
     end;
   end;
+
+  -- A waiting secondary read takes the first slot without a fill, the steer
+  -- register ahead of the queue and both ahead of replays. Under the old
+  -- rule it leaves when a fill takes its slot.
   owner := ENTRY_COUNT;
-  if !fill then
-    for e : entry_t do
-      if owner = ENTRY_COUNT & entry[e].state = SECOND then
-        owner := e;
-      end;
+  lost  := ENTRY_COUNT;
+  if steer[0] != ENTRY_COUNT then
+    if !fill then
+      owner := steer[0];
+    elsif STEER_WAIT = 0 then
+      lost := steer[0];
     end;
+    if owner != ENTRY_COUNT | lost != ENTRY_COUNT then
+      steer[0] := steer[1];
+      steer[1] := ENTRY_COUNT;
+    end;
+  end;
+  if !fill & owner = ENTRY_COUNT then
     for e : entry_t do
       if owner = ENTRY_COUNT & entry[e].state = WOKEN then
         if entry[e].resume != RESUME_SLB then
@@ -766,6 +816,14 @@ begin
   end;
   pipe[6] := old[5];
 
+  -- Lost secondary read, old rule. Stage 6 is free, because the token left
+  -- stage 4 for the steer register one cycle earlier.
+  if lost != ENTRY_COUNT then
+    pipe[6]            := lost;
+    entry[lost].state  := PIPE;
+    entry[lost].lost   := true;
+  end;
+
   -- stage 4
   pipe[5] := ENTRY_COUNT;
   joined  := ENTRY_COUNT;
@@ -784,14 +842,14 @@ begin
     if owner != ENTRY_COUNT then
       pipe[4] := owner;
       if entry[owner].state = SECOND then
-        EnterPipe(owner, false);
+        entry[owner].state := PIPE;
         GroupRead(owner, false);
       elsif entry[owner].resume = RESUME_READ then
         installed := entry[owner].installed;
-        EnterPipe(owner, true);
+        EnterPipe(owner);
         GroupRead(owner, installed);
       else
-        EnterPipe(owner, true);
+        EnterPipe(owner);
         entry[owner].read   := READ_NONE;
         entry[owner].result := FAULT_BUS;
       end;
@@ -821,7 +879,7 @@ begin
     end;
     if inject != ENTRY_COUNT then
       pipe[1] := inject;
-      EnterPipe(inject, true);
+      EnterPipe(inject);
     else
       pipe[1] := old[0];
       pipe[0] := ENTRY_COUNT;
@@ -890,7 +948,7 @@ begin
       for r : role_t do
         x.searched[r] := false;
       end;
-      EnterPipe(chosen, true);
+      EnterPipe(chosen);
     end;
     if pipe[0] = ENTRY_COUNT then
       pipe[0] := chosen;
@@ -923,6 +981,9 @@ begin
     pipe[s] := ENTRY_COUNT;
   end;
   skid := ENTRY_COUNT;
+  for i : 0 .. 1 do
+    steer[i] := ENTRY_COUNT;
+  end;
   for s : set_t do
     undefine cache[s];
     cache[s].valid   := false;
