@@ -55,6 +55,7 @@ module diver_mmu_cfg_master
   logic        cfg_in_reset   = 1'b1;
   longint      cfg_reset_cycle = 0;
   longint      both_reset_cycle = 0;
+  logic        full_rate      = 1'b0;
 
   // Driven at the falling edge
   logic        awvalid_q      = 1'b0;
@@ -72,8 +73,9 @@ module diver_mmu_cfg_master
   int          w_wait         = 0;
   int          cfg_edges      = 0;
 
+  // In test-mode capture cfg_clk follows every core edge
   assign toggled  = (cfg_phase !== phase_q);
-  assign edge_now = locked && !toggled && next_is_edge;
+  assign edge_now = full_rate || (locked && !toggled && next_is_edge);
 
   // Address and data carry noise while their valid is 0; they change only
   // after a cfg_clk edge, so they hold for the whole cfg_clk cycle
@@ -89,6 +91,7 @@ module diver_mmu_cfg_master
     end
     cfg_bready <= 1'b1;
     cfg_rready <= 1'b1;
+    full_rate  <= bench != null && bench.cfg_full_rate;
   end
 
   // Phase tracking
@@ -248,7 +251,8 @@ module diver_mmu_cfg_master
 
           default: state = IDLE;
         endcase
-        bench.cfg_busy = (state != IDLE) || (bench.cfg_commands.size() > 0);
+        bench.cfg_busy         = (state != IDLE) || (bench.cfg_commands.size() > 0);
+        bench.cfg_write_active = (state != IDLE) && active.write;
 
         // No response without a request
         if (cfg_rst_n && cycle > cfg_reset_cycle + CFG_RESET_MARGIN) begin

@@ -67,6 +67,8 @@ module diver_mmu_l2_slave
 
   int           current    = -1;
   bit           in_reset   = 1'b1;
+  int           planned_beats = 0;
+  bit           planned_gap   = 1'b0;
 
   initial begin
     foreach (reads[id]) begin
@@ -103,8 +105,8 @@ module diver_mmu_l2_slave
 
     id = int'(l2_arid);
     bench.l2_reads_total++;
-    bench.check(l2_arid < 5'(WALK_ENTRIES_MAX),
-                  $sformatf("AR ID %0d beyond the largest walk queue", l2_arid));
+    bench.check(int'(l2_arid) < bench.walk_entries,
+                  $sformatf("AR ID %0d beyond the walk queue of %0d entries", l2_arid, bench.walk_entries));
     bench.check(l2_arburst == 2'd1, $sformatf("AR burst %0d is not INCR", l2_arburst));
     bench.check(!reads[id].busy,
                   $sformatf("AR ID %0d issued again while its read of %012h is outstanding",
@@ -171,6 +173,7 @@ module diver_mmu_l2_slave
       reads[id].table_index = {1'b0, offset[10:3]};
     end
     bench.l2_outstanding++;
+    bench.progress_read_start(l2_araddr);
     if (kind != READ_SEGMENT) begin
       bench.memory.mark_fetched(l2_araddr, l2_arlen == 8'd0 ? 8 : 128);
     end
@@ -252,11 +255,25 @@ module diver_mmu_l2_slave
               bench.note($sformatf("R last id %0d address %012h", current, reads[current].address));
               reads[current].busy = 1'b0;
               bench.l2_outstanding--;
+              bench.l2_last_beat[reads[current].address] = cycle;
+              bench.progress_read_end(reads[current].address);
             end
             current = -1;
+
+            // Beat plan: one idle cycle after each run of beats
+            if (bench.l2_beat_runs.size() > 0) begin
+              planned_beats++;
+              if (planned_beats >= bench.l2_beat_runs[0]) begin
+                void'(bench.l2_beat_runs.pop_front());
+                planned_beats = 0;
+                planned_gap   = 1'b1;
+              end
+            end
           end
         end
-        if (current < 0 && !bench.l2_hold_r && int'($urandom_range(99)) >= bench.l2_gap_pct) begin
+        if (planned_gap) begin
+          planned_gap = 1'b0;
+        end else if (current < 0 && !bench.l2_hold_r && int'($urandom_range(99)) >= bench.l2_gap_pct) begin
           current = pick_read();
         end
         if (current >= 0) begin

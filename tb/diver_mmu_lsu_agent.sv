@@ -84,6 +84,7 @@ module diver_mmu_lsu_agent
       bench.add_alternate(tag, bench.model.translate(offered.request, bench.settings_now));
       bench.add_alternate(tag, bench.model.translate(offered.request, bench.settings_next));
     end
+    bench.progress_accept(tag);
     bench.accepted++;
     bench.note($sformatf("accept tag %0d request %0d %s", tag, offered.id, request_text(offered.request)));
   endfunction
@@ -118,6 +119,7 @@ module diver_mmu_lsu_agent
                                  bench.flight[tag].accept_cycle, listed, response_text(got)));
     bench.note($sformatf("respond tag %0d request %0d %s", tag, bench.flight[tag].item.id, response_text(got)));
     bench.done[bench.flight[tag].item.id] = '{tag, bench.flight[tag].accept_cycle, cycle, got};
+    bench.progress_respond(tag);
     bench.flight[tag].busy = 1'b0;
     bench.responded++;
   endfunction

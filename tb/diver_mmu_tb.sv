@@ -4,7 +4,11 @@
 
 `timescale 1ns/1ps
 
-module diver_mmu_tb;
+// WALK_ENTRIES is the design's own default. The bench passes no parameter
+// to the design, so a build at another size changes both defaults.
+module diver_mmu_tb #(
+  parameter int WALK_ENTRIES = 18
+);
 
   import diver_mmu_model_pkg::*;
   import diver_mmu_tb_pkg::*;
@@ -229,6 +233,7 @@ module diver_mmu_tb;
       bench.pin_cfg_phase     = cfg_phase;
       bench.pin_bist_done     = bist_done;
       bench.pin_bist_fail     = bist_fail;
+      bench.progress_tick();
     end
   end
 
@@ -284,7 +289,12 @@ module diver_mmu_tb;
     bench.period_ns = period_ns;
     bench.seed      = seed;
     bench.verbose   = $test$plusargs("verbose");
-    $display("RUN %s seed %0d period %0.3f ns", test, seed, period_ns);
+    bench.walk_entries   = WALK_ENTRIES;
+    bench.progress_bound = 48 * WALK_ENTRIES;
+
+    // A lower bound shows the progress check failing
+    void'($value$plusargs("progress_bound=%d", bench.progress_bound));
+    $display("RUN %s seed %0d period %0.3f ns, %0d walk queue entries", test, seed, period_ns, WALK_ENTRIES);
     runs.run(test);
   end
 

@@ -315,6 +315,8 @@ package diver_mmu_tb_pkg;
     int               l2_host_reads;
     int               l2_outstanding;
     int               l2_read_count [bit [47:0]];
+    int               l2_beat_runs[$];
+    longint           l2_last_beat [bit [47:0]];
 
     // Register master
     command_t         cfg_commands[$];
@@ -328,6 +330,18 @@ package diver_mmu_tb_pkg;
     int               cfg_probes;
     bit [1:0]         cfg_last_resp;
     longint           cfg_last_done;
+    bit               cfg_write_active;
+    bit               cfg_full_rate;
+
+    // Forward progress of woken requests, by tag
+    int               walk_entries;
+    int               progress_bound;
+    longint           progress_armed [64];
+    bit               progress_skip [64];
+    bit [47:0]        progress_needs [64][$];
+    longint           progress_quiet_until;
+    longint           progress_worst;
+    int               progress_waits;
 
     // Checks
     bit               verbose;
@@ -391,6 +405,17 @@ package diver_mmu_tb_pkg;
       cfg_last_rdata    = '0;
       cfg_last_resp     = '0;
       cfg_last_done     = 0;
+      cfg_write_active  = 1'b0;
+      cfg_full_rate     = 1'b0;
+      walk_entries      = 18;
+      progress_bound    = 48 * 18;
+      progress_quiet_until = -1;
+      progress_worst    = 0;
+      progress_waits    = 0;
+      foreach (progress_armed[tag]) begin
+        progress_armed[tag] = -1;
+        progress_skip[tag]  = 1'b1;
+      end
       foreach (flight[tag]) begin
         flight[tag].busy = 1'b0;
       end
@@ -526,6 +551,109 @@ package diver_mmu_tb_pkg;
 
     function int reads_of(bit [47:0] address);
       return l2_read_count.exists(address) ? l2_read_count[address] : 0;
+    endfunction
+
+    // ==========================================================================
+    // Forward progress of woken requests
+    // ==========================================================================
+
+    // The last R beat of a read ends a walk. From there, every request in
+    // flight that needs that read (its segment-table group, page-table group
+    // or host entry, by the reference model) must respond, or have the read
+    // of its next walk taken, within progress_bound core cycles.
+    // Requests that a configuration write, either reset, a BIST start or a
+    // test-mode window overtook are skipped, because their walks restart.
+    // The count stops while the L2 model holds its address or data channel,
+    // since no walk can start or end then.
+
+    function bit progress_overtaking();
+      return cfg_write_active || !drive_cfg_rst_n || !drive_rst_n || drive_bist_start ||
+             bist_window || test_window || shift_window;
+    endfunction
+
+    function void progress_accept(int tag);
+      read_t reads[$];
+      void'(model.translate_reads(flight[tag].item.request, settings_now, reads));
+      progress_needs[tag].delete();
+      foreach (reads[i]) begin
+        progress_needs[tag].push_back(reads[i].address);
+      end
+      progress_armed[tag] = -1;
+      progress_skip[tag]  = progress_overtaking() || window_open || control_open ||
+                            cycle <= progress_quiet_until;
+    endfunction
+
+    function bit progress_needs_read(int tag, bit [47:0] address);
+      foreach (progress_needs[tag][i]) begin
+        if (progress_needs[tag][i] == address) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void progress_measure(int tag);
+      longint waited;
+      if (progress_armed[tag] < 0) begin
+        return;
+      end
+      waited = cycle - progress_armed[tag];
+      if (waited > progress_worst) begin
+        progress_worst = waited;
+      end
+      progress_waits++;
+      progress_armed[tag] = -1;
+    endfunction
+
+    function void progress_read_end(bit [47:0] address);
+      foreach (flight[tag]) begin
+        if (flight[tag].busy && !progress_skip[tag] && progress_needs_read(tag, address)) begin
+          progress_measure(tag);
+          progress_armed[tag] = cycle;
+        end
+      end
+    endfunction
+
+    function void progress_read_start(bit [47:0] address);
+      foreach (flight[tag]) begin
+        if (flight[tag].busy && progress_needs_read(tag, address)) begin
+          progress_measure(tag);
+        end
+      end
+    endfunction
+
+    function void progress_respond(int tag);
+      if (!progress_skip[tag]) begin
+        progress_measure(tag);
+      end
+      progress_armed[tag] = -1;
+    endfunction
+
+    // Once a cycle, at the rising edge
+    function void progress_tick();
+      bit held;
+      if (progress_overtaking()) begin
+        foreach (flight[tag]) begin
+          progress_skip[tag]  = 1'b1;
+          progress_armed[tag] = -1;
+        end
+        progress_quiet_until = cycle + 16;
+      end
+      held = l2_hold_ar || l2_hold_r;
+      foreach (flight[tag]) begin
+        if (flight[tag].busy && progress_armed[tag] >= 0) begin
+          if (held) begin
+            progress_armed[tag]++;
+          end else if (cycle - progress_armed[tag] > longint'(progress_bound)) begin
+            fail($sformatf("tag %0d request %0d (%s): no response and no read of its next walk %0d cycles after the end of a walk it needs, beyond the bound of %0d cycles",
+                           tag, flight[tag].item.id, request_text(flight[tag].item.request),
+                           cycle - progress_armed[tag], progress_bound));
+            progress_worst      = cycle - progress_armed[tag];
+            progress_armed[tag] = -1;
+            progress_skip[tag]  = 1'b1;
+          end
+        end
+      end
     endfunction
 
     function int in_flight();

@@ -41,6 +41,8 @@ package diver_mmu_tb_runs_pkg;
         end
         $display("INFO responses by fault code 0 to 6:%s", text);
       end
+      $display("INFO replay bound worst %0d of %0d cycles over %0d waits", bench.progress_worst,
+               bench.progress_bound, bench.progress_waits);
       $display("RESULT %s: %0d checks, %0d errors, %0d requests answered, cycle %0d",
                bench.test_name, bench.checks, bench.errors, bench.responded, bench.cycle);
       if (bench.errors == 0) begin
@@ -387,7 +389,8 @@ package diver_mmu_tb_runs_pkg;
           ea = bench.builder.ea_for_group(segment.esid, segment.vsid, size, group, secondary,
                                             segment.guest, 28'($urandom));
         end
-        if (exact_group >= 0 || !map ||
+        // A page of an exact group may still land on a mapped page
+        if (!map || (exact_group >= 0 && !mapped_already(segment, ea)) ||
             !(fetched_group(segment, ea, secondary) || mapped_already(segment, ea) || full_group(segment, ea, secondary))) begin
           break;
         end
@@ -895,6 +898,8 @@ package diver_mmu_tb_runs_pkg;
       page_t    sibling;
       int       id;
       int       reads;
+      int       primary_reads;
+      int       secondary_reads;
 
       flush();
       segment = new_segment(1'b0, 2'd0);
@@ -904,15 +909,19 @@ package diver_mmu_tb_runs_pkg;
       sibling = page_at(segment, bench.builder.ea_for_group(segment.esid, segment.vsid, 2'd0, page.primary_group,
                                                             1'b0, 1'b0, 28'($urandom)), 1'b1);
       bench.check(sibling.secondary_group == page.secondary_group, "DR-03 sibling page was not built as meant");
+      primary_reads   = reads_of(page.primary_address);
+      secondary_reads = reads_of(page.secondary_address);
       send_alone(page.request, id);
       bench.check(result_of(id).fault == FAULT_NONE, "DR-03: secondary page did not translate");
-      bench.check(reads_of(page.primary_address) == 1 && reads_of(page.secondary_address) == 1,
+      bench.check(reads_of(page.primary_address) == primary_reads + 1 &&
+                  reads_of(page.secondary_address) == secondary_reads + 1,
                   "DR-03: a cold secondary page should read each group once");
 
       // A cached primary with no match is not fetched again
       send_alone(sibling.request, id);
       bench.check(result_of(id).fault == FAULT_NONE, "DR-03: second secondary page did not translate");
-      bench.check(reads_of(page.primary_address) == 1 && reads_of(page.secondary_address) == 1,
+      bench.check(reads_of(page.primary_address) == primary_reads + 1 &&
+                  reads_of(page.secondary_address) == secondary_reads + 1,
                   "DR-03: a cached group was fetched again for a secondary-group hit");
       reads = bench.l2_reads_total;
       send_alone(page.request, id);
@@ -1115,6 +1124,158 @@ package diver_mmu_tb_runs_pkg;
       bench.lsu_tag_limit = 64;
     endtask
 
+    function string span_text(int values[$]);
+      int low;
+      int high;
+      low  = values[0];
+      high = values[0];
+      foreach (values[i]) begin
+        low  = values[i] < low ? values[i] : low;
+        high = values[i] > high ? values[i] : high;
+      end
+      return $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    // A native group on a free set, empty in memory, whose neighbour on the
+    // same set (group bit 8 inverted) is empty too
+    function bit [27:0] empty_group_pair(ref bit used[256]);
+      bit [27:0] group;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        group = 28'($urandom) & size_mask(bench.builder.s.hpt_size);
+        if (!used[group[7:0]] && !used[8'(~group[7:0])] &&
+            bench.builder.used_slots(bench.model.group_address(1'b0, group, bench.builder.s)) == 0 &&
+            bench.builder.used_slots(bench.model.group_address(1'b0, group ^ 28'h100, bench.builder.s)) == 0) begin
+          used[group[7:0]] = 1'b1;
+          return group;
+        end
+      end
+      bench.fail("testbench fault: no empty group pair on a free set");
+      return group;
+    endfunction
+
+    // LW-06 and LW-07. Memory timing is fixed, so each trial moves request B
+    // one cycle later against the end of A's walk of group G: B follows the
+    // walk, joins it in its end cycle, is woken by its merge window, or hits.
+    // Four more requests of G follow B. C leads group G' of the same set,
+    // right behind them or, with refill_first, right ahead of B, so that its
+    // read waits on the set rule alone and returns at the shortest latency.
+    // Every request looked at the set before C's fill could start, so each
+    // group is read once.
+    task walks_end_sweep(int run_length, int latency, bit refill_first = 1'b0);
+      segment_t segment;
+      page_t    page_a;
+      page_t    page_b;
+      page_t    page_c;
+      page_t    others[$];
+      bit       used[256];
+      int       id_a;
+      int       id_b;
+      int       id_c;
+      int       ids[$];
+      int       offsets[$];
+      int       group_reads;
+      int       refill_reads;
+      bit [27:0] group;
+      string    what;
+
+      what = run_length > 0 ? $sformatf("an idle cycle after every %0d beats", run_length) : "beats back to back";
+      what = $sformatf("%s%s, latency %0d", refill_first ? "C first, " : "", what, latency);
+      flush();
+      l2_profile(latency, latency, 100, 0);
+      segment = new_segment(1'b0, 2'd0);
+      page_a  = new_page_free(segment, 1'b0, used);
+      send_alone(page_a.request, id_a);
+      for (int delay = 0; delay < 24; delay++) begin
+        group  = empty_group_pair(used);
+        page_a = new_page(segment, 1'b0, -1, 1'b1, -1, 1'b1, longint'(group));
+        page_b = new_page(segment, 1'b0, -1, 1'b1, -1, 1'b1, longint'(group));
+        page_c = new_page(segment, 1'b0, -1, 1'b1, -1, 1'b1, longint'(group ^ 28'h100));
+        others.delete();
+        for (int count = 0; count < 4; count++) begin
+          others.push_back(new_page(segment, 1'b0, -1, 1'b1, -1, 1'b1, longint'(group)));
+        end
+        group_reads  = reads_of(page_a.primary_address);
+        refill_reads = reads_of(page_c.primary_address);
+        for (int run = 0; run_length > 0 && run < 8; run++) begin
+          bench.l2_beat_runs.push_back(run_length);
+        end
+        id_a = send(page_a.request);
+        ticks(delay);
+        if (refill_first) begin
+          id_c = send(page_c.request);
+        end
+        id_b = send(page_b.request);
+        ids.delete();
+        foreach (others[i]) begin
+          ids.push_back(send(others[i].request));
+        end
+        if (!refill_first) begin
+          id_c = send(page_c.request);
+        end
+        wait_idle(3000, $sformatf("walk end met %0d cycles after its leader, %s", delay, what));
+        bench.l2_beat_runs.delete();
+        bench.check(reads_of(page_a.primary_address) == group_reads + 1 &&
+                    reads_of(page_c.primary_address) == refill_reads + 1,
+                    $sformatf("walk end met %0d cycles after its leader, %s: group G read %0d times and G' %0d times, where each is read once",
+                              delay, what, reads_of(page_a.primary_address) - group_reads,
+                              reads_of(page_c.primary_address) - refill_reads));
+        expect_fault(id_b, FAULT_NONE, "request meeting a walk's end");
+        foreach (ids[i]) begin
+          expect_fault(ids[i], FAULT_NONE, "request behind one meeting a walk's end");
+        end
+        expect_fault(id_c, FAULT_NONE, "request refilling the set after a walk's end");
+        offsets.push_back(int'(bench.done[id_b].accept_cycle - bench.l2_last_beat[page_a.primary_address]));
+      end
+      $display("INFO LW-06 and LW-07 group sweep, %s: B accepted %s cycles from the last beat of the walk",
+               what, span_text(offsets));
+      l2_profile(4, 24);
+    endtask
+
+    // LW-07 on segment walks: B misses the SLB on A's segment and meets the
+    // segment walk's end, one cycle later each trial. Both share a group, so
+    // the segment and the group are each read once.
+    task walks_segment_end_sweep();
+      segment_t  segment;
+      page_t     page_a;
+      page_t     page_b;
+      bit        used[256];
+      bit [47:0] segment_address;
+      int        segment_reads;
+      int        group_reads;
+      int        id_a;
+      int        id_b;
+      int        offsets[$];
+
+      flush();
+      l2_profile(1, 1, 100, 0);
+      for (int delay = 0; delay < 20; delay++) begin
+        segment         = new_segment(1'b0, 2'(delay % 2));
+        page_a          = new_page_free(segment, 1'b0, used);
+        page_b          = new_page(segment, 1'b0, -1, 1'b1, -1, 1'b1, longint'(page_a.primary_group));
+        segment_address = bench.model.segment_address(page_a.request, bench.settings_now);
+        segment_reads   = reads_of(segment_address);
+        group_reads     = reads_of(page_a.primary_address);
+        if (delay % 4 == 3) begin
+          bench.l2_beat_runs = '{1, 1, 1, 1};
+        end
+        id_a = send(page_a.request);
+        ticks(delay);
+        id_b = send(page_b.request);
+        wait_idle(3000, $sformatf("segment walk end met %0d cycles after its leader", delay));
+        bench.l2_beat_runs.delete();
+        bench.check(reads_of(segment_address) == segment_reads + 1 && reads_of(page_a.primary_address) == group_reads + 1,
+                    $sformatf("segment walk end met %0d cycles after its leader: segment read %0d times, group %0d times",
+                              delay, reads_of(segment_address) - segment_reads,
+                              reads_of(page_a.primary_address) - group_reads));
+        expect_fault(id_a, FAULT_NONE, "segment walk leader");
+        expect_fault(id_b, FAULT_NONE, "request meeting a segment walk's end");
+        offsets.push_back(int'(bench.done[id_b].accept_cycle - bench.l2_last_beat[segment_address]));
+      end
+      $display("INFO LW-07 segment sweep: B accepted %s cycles from the last beat of the segment read",
+               span_text(offsets));
+      l2_profile(4, 24);
+    endtask
+
     task run_walks();
       standard_start(standard);
       l2_profile(4, 24);
@@ -1128,6 +1289,17 @@ package diver_mmu_tb_runs_pkg;
       walks_shared_segment_group();
       walks_entry_forms();
       walks_tag_reuse();
+      walks_end_sweep(0, 1);
+      walks_end_sweep(1, 1);
+      walks_end_sweep(2, 1);
+      walks_end_sweep(1, 3);
+      walks_end_sweep(2, 3);
+      walks_end_sweep(0, 1, 1'b1);
+      walks_end_sweep(1, 1, 1'b1);
+      walks_end_sweep(2, 1, 1'b1);
+      walks_end_sweep(0, 0, 1'b1);
+      walks_end_sweep(1, 0, 1'b1);
+      walks_segment_end_sweep();
     endtask
 
     // ==========================================================================
@@ -1176,6 +1348,7 @@ package diver_mmu_tb_runs_pkg;
       int        ids[$];
       int        id;
       int        reads;
+      int        secondary_reads;
       bit [1:0]  resp;
       bit [47:0] address;
 
@@ -1209,6 +1382,8 @@ package diver_mmu_tb_runs_pkg;
       page     = new_page(segment, 1'b0, -1, 1'b0, -1, 1'b1, longint'(unmapped.primary_group));
       add_decoys(unmapped);
       ids.delete();
+      reads           = reads_of(unmapped.primary_address);
+      secondary_reads = reads_of(unmapped.secondary_address);
       for (int count = 0; count < 4; count++) begin
         ids.push_back(send(unmapped.request));
       end
@@ -1217,7 +1392,8 @@ package diver_mmu_tb_runs_pkg;
       foreach (ids[i]) begin
         expect_fault(ids[i], FAULT_PAGE, "page fault with followers");
       end
-      bench.check(reads_of(unmapped.primary_address) == 1 && reads_of(unmapped.secondary_address) == 1,
+      bench.check(reads_of(unmapped.primary_address) == reads + 1 &&
+                  reads_of(unmapped.secondary_address) == secondary_reads + 1,
                     "page fault: each group should be read once");
 
       // Bus errors on every beat of every read kind
@@ -1336,6 +1512,78 @@ package diver_mmu_tb_runs_pkg;
     // ==========================================================================
     // guest: nested host walks and host faults
     // ==========================================================================
+
+    // LW-02. Guests whose final pages share one host-cache set. Each group
+    // is cached first through a neighbour page on another host set, so the
+    // walks left are the host entries of the final pages, and every host
+    // fill lands on the set that another request's replay has to read. The
+    // requests are sent one cycle further apart each trial. In the first
+    // trials the groups sit on sets of their own, and each host entry is read
+    // once: a replay evicted before it read would walk again. In the last
+    // ones the two groups also share a group-cache set, so each request's
+    // fills can evict what the other's replay reads in either cache; they
+    // must still end within the wait limit.
+    task guest_host_set_sweep(segment_t first);
+      segment_t second;
+      segment_t owners[2];
+      page_t    pages[$];
+      page_t    warm[$];
+      int       ids[$];
+      int       reads[$];
+      int       count;
+      int       delay;
+      bit       crossed;
+      bit [7:0] index;
+      string    what;
+
+      flush();
+      second = new_segment(1'b1, 2'd0);
+      owners = '{first, second};
+      for (int trial = 0; trial < 24; trial++) begin
+        crossed = trial >= 16;
+        index   = 8'hC0 + 8'(trial);
+        count   = (!crossed && trial % 4 == 3) ? 3 : 2;
+        delay   = crossed ? (trial - 16) : trial / 2;
+        what    = $sformatf("LW-02 %0d guests on host-cache set %02h%s, %0d cycles apart", count, index,
+                            crossed ? " and one group-cache set" : "", delay);
+        l2_profile(trial % 16 < 8 ? 1 : 2, trial % 16 < 8 ? 1 : 9, 100, 0);
+        pages.delete();
+        warm.delete();
+        ids.delete();
+        reads.delete();
+        for (int number = 0; number < count; number++) begin
+          if (crossed && number == 1) begin
+            pages.push_back(new_page(owners[1], 1'b0, -1, 1'b1, index, 1'b1, longint'(pages[0].primary_group ^ 28'h100)));
+          end else begin
+            pages.push_back(new_page(owners[number % 2], 1'b0, crossed ? 8'h80 + trial : 8'h20 + 4 * trial + number,
+                                     1'b1, index));
+          end
+          warm.push_back(new_page(owners[number % 2], 1'b0, -1, 1'b1, 8'hE0 + 8'((3 * trial + number) % 32), 1'b1,
+                                  longint'(pages[number].primary_group)));
+        end
+        foreach (warm[i]) begin
+          void'(send(warm[i].request));
+        end
+        wait_idle(3000, "LW-02 groups warmed");
+        foreach (pages[i]) begin
+          reads.push_back(reads_of(bench.model.host_entry_address(pages[i].guest_frame, bench.settings_now)));
+        end
+        foreach (pages[i]) begin
+          ids.push_back(send(pages[i].request));
+          ticks(delay);
+        end
+        wait_idle(3000, what);
+        foreach (pages[i]) begin
+          automatic bit [47:0] address = bench.model.host_entry_address(pages[i].guest_frame, bench.settings_now);
+          expect_fault(ids[i], FAULT_NONE, "guest sharing a host-cache set");
+          if (!crossed) begin
+            bench.check(reads_of(address) == reads[i] + 1,
+                        $sformatf("%s: host entry %012h read %0d times", what, address, reads_of(address) - reads[i]));
+          end
+        end
+      end
+      l2_profile(4, 24);
+    endtask
 
     task run_guest();
       bit        used[256];
@@ -1500,6 +1748,7 @@ package diver_mmu_tb_runs_pkg;
       end
       wait_idle(8000, "native and guest on one set");
       l2_profile(4, 24);
+      guest_host_set_sweep(segments[0]);
     endtask
 
     // ==========================================================================
@@ -1577,9 +1826,8 @@ package diver_mmu_tb_runs_pkg;
         $display("INFO queue pass %0d: %0d requests accepted with ready held low, %0d still queued",
                  pass, entries, bench.pending.size());
         bench.check(bench.lsu_ready_low_run >= 64, "lsu_req_ready did not stay low with the walk queue full");
-        bench.check(entries >= WALK_ENTRIES_MIN && entries <= WALK_ENTRIES_MAX,
-                      $sformatf("walk queue took %0d requests, outside %0d to %0d", entries,
-                                WALK_ENTRIES_MIN, WALK_ENTRIES_MAX));
+        bench.check(entries == bench.walk_entries,
+                      $sformatf("walk queue took %0d requests, not its %0d entries", entries, bench.walk_entries));
         cfg_read(REG_STATUS, data, resp);
         bench.check(data[2] == 1'b1, "STATUS.BUSY is 0 with the walk queue full");
         bench.l2_hold_ar = 1'b0;
@@ -1589,7 +1837,89 @@ package diver_mmu_tb_runs_pkg;
         cfg_read(REG_STATUS, data, resp);
         bench.check(data[2] == 1'b0, "STATUS.BUSY is 1 with the walk queue empty");
       end
+      queue_progress(2);
+      queue_progress(3);
+      queue_progress(5);
+      queue_progress(8);
+      queue_progress(0, 30);
       queue_shift_rotation(entries);
+    endtask
+
+    // Forward progress of replays with every walk queue entry leading a
+    // walk on a group-cache set of its own. Every page has its entry in its
+    // secondary group, so every replay steers to its secondary set. The L2
+    // model holds the data until all the reads are out, then returns beats
+    // in ID order, back to back with one idle cycle after each run of beats:
+    // a replay takes the idle slot, and the secondary read that follows it
+    // meets a fill beat. The bound check measures every wake.
+    task queue_progress(int run_length, int gap_pct = 0);
+      segment_t segments[$];
+      page_t    pages[$];
+      page_t    page;
+      bit       used[256];
+      int       reads[$];
+      int       id;
+      int       waited;
+      int       issued;
+      longint   worst_before;
+      string    what;
+
+      what = run_length > 0 ? $sformatf("an idle cycle after every %0d beats", run_length)
+                            : $sformatf("%0d%% idle cycles", gap_pct);
+      flush();
+      l2_profile(1, 1, 100, 0);
+      for (int number = 0; number < 4; number++) begin
+        segments.push_back(new_segment(1'b0, 2'(number % 2)));
+        send_alone(new_page_free(segments[number], 1'b0, used).request, id, 2);
+      end
+      for (int number = 0; number < bench.walk_entries; number++) begin
+        page = new_page_free(segments[number % 4], 1'b1, used);
+        pages.push_back(page);
+        reads.push_back(reads_of(page.primary_address));
+        reads.push_back(reads_of(page.secondary_address));
+      end
+
+      // Every entry leads a read that waits for its data
+      bench.l2_hold_r = 1'b1;
+      issued = bench.l2_reads_total;
+      foreach (pages[i]) begin
+        void'(send(pages[i].request));
+      end
+      waited = 0;
+      while ((bench.l2_reads_total < issued + bench.walk_entries || bench.pending.size() > 0) && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      ticks(8);
+      bench.check(bench.in_flight() == bench.walk_entries && bench.pin_lsu_req_ready == 1'b0,
+                  $sformatf("progress, %s: %0d walks out and lsu_req_ready %0d, expected %0d and 0", what,
+                            bench.l2_reads_total - issued, bench.pin_lsu_req_ready, bench.walk_entries));
+
+      // Data in ID order with the planned idle cycles
+      worst_before         = bench.progress_worst;
+      bench.progress_worst = 0;
+      bench.l2_out_of_order = 1'b0;
+      bench.l2_gap_pct      = gap_pct;
+      for (int run = 0; run_length > 0 && run < 8 * bench.walk_entries; run++) begin
+        bench.l2_beat_runs.push_back(run_length);
+      end
+      bench.l2_hold_r = 1'b0;
+      wait_idle(20000, $sformatf("progress, %s", what));
+      bench.l2_beat_runs.delete();
+      bench.l2_out_of_order = 1'b1;
+      foreach (pages[i]) begin
+        bench.check(reads_of(pages[i].primary_address) == reads[2 * i] + 1 &&
+                    reads_of(pages[i].secondary_address) == reads[2 * i + 1] + 1,
+                    $sformatf("progress, %s: page %0d read its groups %0d and %0d times", what, i,
+                              reads_of(pages[i].primary_address) - reads[2 * i],
+                              reads_of(pages[i].secondary_address) - reads[2 * i + 1]));
+      end
+      $display("INFO progress with %0d walks, %s: worst %0d of %0d cycles from a walk's end", bench.walk_entries,
+               what, bench.progress_worst, bench.progress_bound);
+      if (worst_before > bench.progress_worst) begin
+        bench.progress_worst = worst_before;
+      end
+      l2_profile(4, 16);
     endtask
 
     // Pins held in the low phase after each of the next edges, with new
@@ -2485,8 +2815,67 @@ package diver_mmu_tb_runs_pkg;
       bench.legacy.delete();
     endtask
 
+    // An invalidation while secondary reads wait behind fill beats. Eight
+    // pages with their entries in their secondary groups lead walks whose
+    // data returns in runs of beats, so each replay's secondary read waits
+    // for the next idle slot. Their segments then lose their entries and a
+    // flush follows, one cycle later each trial. Every request accepted
+    // before it is looked up again, and a response after the window is a
+    // segment fault.
+    task config_flush_while_steering(int run_length, int delay);
+      segment_t segments[$];
+      page_t    pages[$];
+      bit       used[256];
+      int       id;
+      int       issued;
+      int       waited;
+
+      flush();
+      l2_profile(1, 1, 100, 0);
+      for (int number = 0; number < 2; number++) begin
+        segments.push_back(new_segment(1'b0, 2'd0));
+        send_alone(new_page_free(segments[number], 1'b0, used).request, id, 2);
+      end
+      for (int number = 0; number < 8; number++) begin
+        pages.push_back(new_page_free(segments[number % 2], 1'b1, used));
+      end
+
+      // Walks out, data held
+      bench.l2_hold_r = 1'b1;
+      issued = bench.l2_reads_total;
+      foreach (pages[i]) begin
+        bench.keep_legacy(pages[i].request);
+        void'(send(pages[i].request));
+      end
+      waited = 0;
+      while (bench.l2_reads_total < issued + pages.size() && waited < 2000) begin
+        tick();
+        waited++;
+      end
+
+      // Data in runs, then the segments go and a flush follows
+      bench.l2_out_of_order = 1'b0;
+      for (int run = 0; run < 32; run++) begin
+        bench.l2_beat_runs.push_back(run_length);
+      end
+      bench.l2_hold_r = 1'b0;
+      ticks(delay);
+      drop_ste(pages[0]);
+      drop_ste(pages[1]);
+      flush();
+      bench.legacy_until = bench.invalidated_cycle;
+      wait_idle(5000, $sformatf("flush %0d cycles into data in runs of %0d beats", delay, run_length));
+      bench.l2_beat_runs.delete();
+      bench.l2_out_of_order = 1'b1;
+      bench.legacy.delete();
+      l2_profile(4, 24);
+    endtask
+
     task run_config();
-      int walk_leaders[$] = '{10, 15};
+      int walk_leaders[$];
+
+      // Entries 10 and 15 of 18, scaled to the queue
+      walk_leaders = '{10 * bench.walk_entries / 18, 15 * bench.walk_entries / 18};
       setup(standard);
       power_on();
       config_registers();
@@ -2504,6 +2893,9 @@ package diver_mmu_tb_runs_pkg;
       config_hits_across_flush();
       foreach (walk_leaders[i]) begin
         config_stale_error(walk_leaders[i]);
+      end
+      for (int delay = 0; delay < 40; delay++) begin
+        config_flush_while_steering(3, delay);
       end
     endtask
 
@@ -2591,6 +2983,36 @@ package diver_mmu_tb_runs_pkg;
       cfg_read(REG_STATUS, data, resp);
       bench.check(data[1:0] == 2'b10 && data[25:16] == 10'h0,
                   $sformatf("%s: STATUS reads %08h after BIST", what, data));
+    endtask
+
+    // A flush written in capture. cfg_clk follows every core edge there, so
+    // the write is taken in one core cycle, and its invalidation must act
+    // all the same: the page's changed entry is read afterwards.
+    task bist_capture_flush(page_t page);
+      logic phase_seen;
+      int   toggles;
+      int   id;
+
+      toggles    = 0;
+      phase_seen = bench.pin_cfg_phase;
+      for (int count = 0; count < 8; count++) begin
+        tick();
+        if (bench.pin_cfg_phase !== phase_seen) begin
+          toggles++;
+        end
+        phase_seen = bench.pin_cfg_phase;
+      end
+      bench.check(toggles == 8, $sformatf("cfg_phase toggled %0d times in 8 capture edges", toggles));
+      send_alone(page.request, id, 4);
+      void'(change_pte(page));
+      bench.cfg_full_rate = 1'b1;
+      ticks(2);
+      flush();
+      ticks(8);
+      bench.cfg_full_rate = 1'b0;
+      send_alone(page.request, id, 4);
+      bench.check(result_of(id) == expected(page.request),
+                  "flush written in capture: the changed entry was not read after it");
     endtask
 
     task run_bist();
@@ -2710,6 +3132,7 @@ package diver_mmu_tb_runs_pkg;
         void'(send(cold[i].request));
       end
       wait_idle(8000, "translation with test_mode at 1 and scan_en at 0");
+      bist_capture_flush(pages[0]);
       bench.drive_test_mode = 1'b0;
       apply_pins();
       ticks(8);
