@@ -322,11 +322,17 @@ reviewed in the same way.
      - high
      - Two guests whose final pages share a host-cache set can evict each
        other's entries between fill and replay for ever.
-     - Host walks follow the set rule of group walks (section 8.2).
-     - The L2 model's check, in every run, that no two fills of one
-       host-cache set are outstanding. No directed test puts two guests on
-       one host-cache set.
-     - check passed, signoff-r3; directed test open
+     - Host walks follow the set rule of group walks (section 8.2). The
+       directed test showed the rule short: a replay woken by a host fill
+       that found its group evicted never read the host cache, and the
+       rule had counted it at its grant. Now a woken replay holds its set
+       until it leaves the pipeline (section 6), and a
+       guest that walks the host entry of its final page pins the group
+       set where its PTE hit until its replay has left.
+     - +test=guest, two guests whose groups share a group-cache set and
+       whose final pages share a host-cache set. The L2 model's check, in
+       every run, that no two fills of one set are outstanding.
+     - see section 6
    * - LW-03
      - high
      - A request whose secondary slot went to the last beat of a fill came
@@ -360,18 +366,23 @@ reviewed in the same way.
        refilled by a later walk, and either faults on a present page or
        fetches again past the bound on passes.
      - The set rule waits for the replays woken by the previous fill of
-       that set, which the RTL counts from the woken entries (section 8.2).
+       that set, which the RTL counts from the woken entries, and while an
+       ended walk of that set is in the merge check (section 8.2). The
+       directed test found the second part missing from the RTL once
+       secondary reads could wait in the pipeline (LW-08).
      - Murphi runs messages_window_read_rule and pipeline_window_read_rule.
-       No directed bench test.
-     - model passed; directed test open
+       +test=walks, sweep of a later walk C on the same set against the
+       merge window at L2 latencies 0 to 3 and beat gaps 0 to 2.
+     - see section 6
    * - LW-07
      - medium
      - A miss that joins a walk in the cycle the walk ends is not woken, and
        waits for the entry's next walk.
      - The wake of a walk includes a follower that joins in its end cycle.
-     - Murphi run pipeline_join_wake. No directed bench test; the random
-       runs and the watchdog would show a request that never responds.
-     - model passed; directed test open
+     - Murphi run pipeline_join_wake. +test=walks, group and segment
+       sweeps of a miss accepted from 20 cycles before to 9 after the last
+       beat of the walk.
+     - see section 6
    * - LW-08
      - high
      - A secondary read that lost its slot to a fill beat sent the request
@@ -384,5 +395,46 @@ reviewed in the same way.
        change after the freeze.
      - Bound of section 8.3 asserted in every bench run. Directed test of
        fill beats on every secondary slot at 18 walks in flight. Murphi
-       pipeline model, pass count with the old rule as a bad input.
-     - open
+       pipeline model, pass count with the old rule as a bad input
+       (pipeline_steer_return) and the steer queue check
+       (pipeline_steer_queue).
+     - see section 6
+
+6. Changes after the RTL freeze
+===============================
+
+The RTL was frozen at commit d1f7c54. Two changes followed, each with its reason
+of record below, and the rows above name them. Their status is that of the last
+run that passed them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 25 15
+
+   * - Row
+     - Change and reason
+     - Test or run
+     - Status
+   * - LW-08
+     - Commit 4eab5c1. A secondary read that loses its slot to a fill waits
+       in the pipeline, so no request goes round for a lost slot. Reason: no
+       bound on the cycles from a walk's end to the response of a woken
+       request.
+     - Bound of 48 x WALK_ENTRIES cycles in every bench run; Murphi
+       pipeline_steer_return and pipeline_steer_queue.
+     - STATUS_R5
+   * - LW-02, LW-06
+     - Set rule of the walk queue. A woken replay holds its set until it
+       leaves the pipeline, an ended walk in the merge check holds its set,
+       and a guest walking the host entry of its final page pins the group
+       set where its PTE hit. Reason: the directed tests of LW-06 (a group
+       read twice after a merge window, with secondary reads waiting) and
+       LW-02 (two guests evicting each other for ever, already in the
+       frozen RTL) failed.
+     - +test=walks and +test=guest, the sweeps named in the rows above.
+     - STATUS_R5
+   * - LW-07
+     - No change. The directed test passed on the RTL of commit 4eab5c1
+       and after the set-rule change.
+     - +test=walks, join sweeps.
+     - STATUS_R5

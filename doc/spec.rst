@@ -440,7 +440,8 @@ its leader and every follower.
 
 Woken requests replay with priority over new requests. A request woken by a segment
 walk replays from stage 1. A request woken by a group or host walk replays from
-stage 3 with the group it waited for.
+stage 3 with the group it waited for. Replays from stage 3 go before replays from
+stage 1, and each of the two kinds goes round robin over the entries.
 
 A secondary read that loses its slot to a fill beat waits in the steer register and
 takes the first cycle without a fill, ahead of replays and new requests. Stages 0 to
@@ -455,9 +456,14 @@ are searched without a match the request ends with a page fault. A primary group
 that is cached with no match is therefore not refetched.
 
 A group walk issues its AR only when no other group walk in flight has the same cache
-index, and only after the replays woken by the previous fill of that set have read
-the cache. Two fills never mix in one set, and a replay always reads its group once
-after the fill. R beats are never held back. Each group beat writes its two entries
+index, only after the requests woken by the previous fill of that set have left the
+pipeline from their replay, and only while no ended walk of that set is still in the
+merge check, since a miss that joins it there is woken at stage 6. A group walk also
+waits while a guest whose PTE hit in that set walks the host entry of its final
+page, until the guest's replay has left the pipeline. Two fills never mix in one set,
+a replay always reads its group once after the fill, and two guests whose groups and
+final pages share sets cannot evict each other's group between fill and replay for
+ever. R beats are never held back. Each group beat writes its two entries
 into two data macros, the first beat clears the set's valid bit and the last writes
 the tag and sets it.
 
@@ -467,8 +473,12 @@ three dependent reads (host entry of the group address, group, host entry of the
 final page), and five when its PTE is in the secondary group.
 
 Host walks follow the same rule on the host cache. A host walk issues its AR only
-when no other host walk in flight has the same host-cache index, and only after the
-replays woken by the previous fill of that set have read the host cache.
+when no other host walk in flight has the same host-cache index, only after the
+requests woken by the previous fill of that set have left the pipeline from their
+replay, and only while no ended host walk of that set is in the merge check. A
+replay woken by a host fill reads the group cache at stage 3 and the host cache at
+stage 5, so the set stays held through the whole pass, including any wait of its
+secondary read.
 
 A read that returns SLVERR or DECERR on any beat installs nothing. Its leader and
 followers end with the bus fault. An error after the first beat of a group fill
@@ -478,8 +488,10 @@ leaves that set invalid.
 --------------------
 
 A walk ends with its last R beat. From that beat, every request that the walk woke
-responds, or starts its next walk, within 48 x WALK_ENTRIES core cycles (864 at
-18), provided that no configuration write, reset or BIST start comes in between.
+responds, or leaves stage 6 to start its next walk, within 48 x WALK_ENTRIES core
+cycles (864 at 18), provided that no configuration write, reset, BIST start or test
+mode comes in between. An L2 that holds its AR or R channel delays no replay, since
+a replay waits only for fill beats and other requests' slots.
 The bound follows from the rules of sections 8.1 and 8.2 and is counted as below
 for a woken request X.
 
@@ -528,6 +540,11 @@ sampled no later than the edge at which the write's address and data are both
 accepted reflects the old settings. Between the two, either is correct. The same
 holds for a configuration reset, counted from the edge at which cfg_rst_n is
 sampled low.
+
+These windows are stated for the divided cfg_clk, and leave one core cycle between
+the point at which an invalidation takes effect and the first cfg_clk edge that
+samples cfg_bvalid high. In test mode cfg_clk follows every core pulse. A write there
+still invalidates, but its timing against the windows is not specified.
 
 10. Resets and BIST
 ===================
@@ -598,9 +615,12 @@ from 7,627 um2 of cells with scan flops and 12,313 um2 of macros at 53%, which g
 a core of 237.762 x 158.490 um (37,683 um2) in a die of 242.082 x 162.810 um
 (39,413 um2). The floorplan holds these numbers, so a rebuild keeps the outline.
 After the freeze an RTL change needs a reason from a report, a review or a failing
-test. One change followed, for the forward progress of replays (section 8.3 and
-review row LW-08): a secondary read that loses its slot to a fill waits in the
-pipeline instead of returning to the walk queue.
+test. Two changes followed. For the forward progress of replays (section 8.3 and
+review row LW-08), a secondary read that loses its slot to a fill waits in the
+pipeline instead of returning to the walk queue. For review rows LW-02 and LW-06,
+whose directed tests failed, the set rule of section 8.2 holds a set until the
+woken replays have left the pipeline and while an ended walk of the set is in the
+merge check, and a guest walking its final page's host entry pins its group set.
 
 12. Test
 ========

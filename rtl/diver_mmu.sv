@@ -338,6 +338,7 @@ module diver_mmu
     logic [1:0]   exit_action;
     token_t       exit_token;
     logic         exit_replay_pass;
+    logic         exit_final_page;
     logic [1:0]   exit_kind;
     logic [35:0]  exit_key;
     logic [44:0]  exit_address;
@@ -410,6 +411,7 @@ module diver_mmu
         .exit_action            (exit_action),
         .exit_token             (exit_token),
         .exit_replay_pass       (exit_replay_pass),
+        .exit_final_page        (exit_final_page),
         .exit_kind              (exit_kind),
         .exit_key               (exit_key),
         .exit_address           (exit_address),
@@ -516,6 +518,7 @@ module diver_mmu
         .exit_action        (exit_action),
         .exit_token         (exit_token),
         .exit_replay_pass   (exit_replay_pass),
+        .exit_final_page    (exit_final_page),
         .exit_kind          (exit_kind),
         .exit_key           (exit_key),
         .exit_address       (exit_address),

@@ -85,6 +85,7 @@ module diver_mmu_pipeline
     output logic [1:0]   exit_action,
     output token_t       exit_token,
     output logic         exit_replay_pass,
+    output logic         exit_final_page,
     output logic [1:0]   exit_kind,
     output logic [35:0]  exit_key,
     output logic [44:0]  exit_address,
@@ -635,6 +636,7 @@ module diver_mmu_pipeline
     end
 
     assign exit_valid      = stage5.valid;
+    assign exit_final_page = stage5_pte_hit;
     assign exit_entry      = stage5.entry;
     assign exit_token      = stage5;
     assign merge_group_key = {stage5.guest, stage5_group_fetch};

@@ -21,6 +21,7 @@ module diver_mmu_walk_entry
     input  token_t      exit_token,
     // verilator lint_on UNUSEDSIGNAL
     input  logic        exit_replay_pass,
+    input  logic        exit_final_page,
     input  logic [1:0]  exit_kind,
     input  logic [35:0] exit_key,
     input  logic [44:0] exit_address,
@@ -66,6 +67,8 @@ module diver_mmu_walk_entry
     output logic [2:0]  replay_fault,
     output logic        replay_group,
     output logic        replay_host,
+    output logic        group_pin,
+    output logic        ended_visible,
     output logic [1:0]  walk_kind,
     output logic [35:0] walk_key,
     output logic [44:0] walk_address,
@@ -75,7 +78,6 @@ module diver_mmu_walk_entry
     output logic [2:0]  ended_fault
 );
 
-    logic        ended_visible;
     logic [4:0]  leader;
 
     logic        woken;
@@ -93,6 +95,7 @@ module diver_mmu_walk_entry
     logic [2:0]  replay_fault_next;
     logic        replay_group_next;
     logic        replay_host_next;
+    logic        group_pin_next;
     logic        replay_pass_next;
     logic        searched_primary_next;
     logic        searched_secondary_next;
@@ -140,6 +143,7 @@ module diver_mmu_walk_entry
         replay_fault_next       = replay_fault;
         replay_group_next       = replay_group;
         replay_host_next        = replay_host;
+        group_pin_next          = group_pin;
         replay_pass_next        = replay_pass;
         searched_primary_next   = searched_primary;
         searched_secondary_next = searched_secondary;
@@ -149,7 +153,9 @@ module diver_mmu_walk_entry
         case (state)
             STATE_FREE: begin
                 if (accept_here) begin
-                    state_next = STATE_PIPE;
+                    state_next        = STATE_PIPE;
+                    replay_group_next = 1'b0;
+                    replay_host_next  = 1'b0;
                 end
             end
 
@@ -167,6 +173,7 @@ module diver_mmu_walk_entry
                     replay_fault_next       = FAULT_NONE;
                     replay_group_next       = 1'b0;
                     replay_host_next        = 1'b0;
+                    group_pin_next          = 1'b0;
                     case (exit_action)
                         EXIT_RELEASE: begin
                             state_next = STATE_FREE;
@@ -178,8 +185,11 @@ module diver_mmu_walk_entry
                             searched_primary_next   = 1'b0;
                             searched_secondary_next = 1'b0;
                         end
+                        // A guest that walks the host entry of its final
+                        // page pins the group set where its PTE hit.
                         default: begin
-                            take_walk = 1'b1;
+                            take_walk      = 1'b1;
+                            group_pin_next = (exit_kind == KIND_HOST) & exit_final_page;
                             case (exit_merge)
                                 MERGE_LEAD: begin
                                     state_next = STATE_QUEUED;
@@ -243,6 +253,7 @@ module diver_mmu_walk_entry
             replay_fault_next       = FAULT_NONE;
             replay_group_next       = 1'b0;
             replay_host_next        = 1'b0;
+            group_pin_next          = 1'b0;
             replay_pass_next        = 1'b0;
             searched_primary_next   = 1'b0;
             searched_secondary_next = 1'b0;
@@ -254,10 +265,12 @@ module diver_mmu_walk_entry
             state         <= STATE_FREE;
             stale         <= 1'b0;
             ended_visible <= 1'b0;
+            group_pin     <= 1'b0;
         end else begin
             state         <= state_next;
             stale         <= stale_next;
             ended_visible <= ended_visible_next;
+            group_pin     <= group_pin_next;
         end
     end
 

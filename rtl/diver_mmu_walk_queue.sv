@@ -24,6 +24,7 @@ module diver_mmu_walk_queue
     input  logic [1:0]              exit_action,
     input  token_t                  exit_token,
     input  logic                    exit_replay_pass,
+    input  logic                    exit_final_page,
     input  logic [1:0]              exit_kind,
     input  logic [35:0]             exit_key,
     input  logic [44:0]             exit_address,
@@ -95,6 +96,8 @@ module diver_mmu_walk_queue
     logic [2:0]  replay_fault       [N];
     logic        replay_group       [N];
     logic        replay_host        [N];
+    logic        group_pin          [N];
+    logic        ended_visible      [N];
     logic [1:0]  walk_kind          [N];
     logic [35:0] walk_key           [N];
     logic [44:0] walk_address       [N];
@@ -141,6 +144,7 @@ module diver_mmu_walk_queue
             .exit_action        (exit_action),
             .exit_token         (exit_token),
             .exit_replay_pass   (exit_replay_pass),
+            .exit_final_page    (exit_final_page),
             .exit_kind          (exit_kind),
             .exit_key           (exit_key),
             .exit_address       (exit_address),
@@ -176,6 +180,8 @@ module diver_mmu_walk_queue
             .replay_fault       (replay_fault[index]),
             .replay_group       (replay_group[index]),
             .replay_host        (replay_host[index]),
+            .group_pin          (group_pin[index]),
+            .ended_visible      (ended_visible[index]),
             .walk_kind          (walk_kind[index]),
             .walk_key           (walk_key[index]),
             .walk_address       (walk_address[index]),
@@ -592,7 +598,10 @@ module diver_mmu_walk_queue
     logic         candidate_host;
     logic [N-1:0] set_reading;
     logic [N-1:0] set_waking;
+    logic [N-1:0] set_ended;
+    logic [N-1:0] set_pinned;
     logic [N-1:0] set_busy;
+    logic [7:0]   pin_set [N];
     logic         conflict;
 
     always_comb begin
@@ -647,16 +656,25 @@ module diver_mmu_walk_queue
     assign candidate_queued = (candidate_mask & queued) != '0;
 
     // A group or host read waits while another walk of its kind and cache
-    // set is in flight, or while requests woken by the last fill of that set
-    // have not yet read it, so two fills never mix in a set and no replay is
-    // evicted unseen.
+    // set is in flight, while requests woken by the last fill of that set
+    // have not yet left the pipeline from their replay, and while an ended
+    // walk of that set is still in the merge check, whose late joiners are
+    // woken at stage 6. So two fills never mix in a set and no replay is
+    // evicted unseen, however long its secondary read waits. A group read
+    // also waits while a guest that found its PTE in that set walks the
+    // host entry of its final page, so that its replay finds the group.
     always_comb begin
         for (int index = 0; index < N; index++) begin
+            pin_set[index]     = replay_pass[index] ? ~group_primary[index][7:0] : group_primary[index][7:0];
             set_reading[index] = (state[index] == STATE_READ) & (walk_kind[index] == candidate_kind) & ~stale[index];
-            set_waking[index]  = (state[index] == STATE_REPLAY) & (candidate_host ? replay_host[index] : replay_group[index]);
+            set_waking[index]  = ((state[index] == STATE_REPLAY) | (state[index] == STATE_PIPE))
+                               & (candidate_host ? replay_host[index] : replay_group[index]);
+            set_ended[index]   = ended_visible[index] & (walk_kind[index] == candidate_kind);
+            set_pinned[index]  = ~candidate_host & group_pin[index] & (pin_set[index] == candidate_set);
             set_busy[index]    = ~candidate_mask[index]
-                               & (walk_key[index][7:0] == candidate_set)
-                               & (set_reading[index] | set_waking[index]);
+                               & (((walk_key[index][7:0] == candidate_set)
+                                   & (set_reading[index] | set_waking[index] | set_ended[index]))
+                                  | set_pinned[index]);
         end
     end
 
