@@ -230,10 +230,16 @@ EARLY_OUT          ?= build/signoff/ci-early
 # Coverage is held to its bars from the RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: bench early
+.PHONY: bench early bench-range
 bench:
 	@mkdir -p $(dir $(FUNCTION_OUT))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(FUNCTION_OUT)
+
+# Every bench run at the ends of the accepted walk queue range, each size in
+# a build of its own under build/bench-range (outside CI)
+BENCH_RANGE_SIZES ?= 8 24
+bench-range:
+	sh scripts/bench_range.sh $(BENCH_RANGE_SIZES)
 
 # SIGNOFF PARTIAL is the best verdict of an early run; FAIL and ERROR exit
 # non-zero.
