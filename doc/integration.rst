@@ -90,13 +90,57 @@ cfg\_                        south   99     west of clk
 clk                          south   1      middle of the edge, on M5
 bist\_, test_mode, scan_en,  south   16     east of clk
 rst_n, cfg_rst_n
-scan_in, scan_out            south   32     group g's eight pins in the g-th quarter
-                                            of the edge, counted from the west
+scan_in, scan_out            south   32     each chain's two pins below its registers
 ===========================  ======  =====  ==============================================
 
 The west and east pins are on M4 and the south pins on M5. Signals use M1 to
 M7 only. M8 and M9 over the block carry its supply, so the chip routes no
 signal across it.
+
+The pins of the load-store and AXI4 read ports are placed by the router next
+to the logic they serve, so the bits of a bus are not in index order. The
+spans of each port along the west and east edges are listed below, measured
+from the south-west corner of the die. They come from make port-figures on
+the layout of sign-off run signoff-r5 (commit 978b3b0). The
+abstract gives the place of every pin, and make port-figures lists them in
+order along each edge (pin_order.tsv).
+
+=====  ===================  =====  ===================
+Edge   Port                 Pins   Span
+=====  ===================  =====  ===================
+west   lsu_req_ea           64     6.25 to 67.98 um
+west   lsu_req_partition    12     6.92 to 27.56 um
+west   lsu_req_tag          6      7.21 to 11.63 um
+west   lsu_req_process      20     7.40 to 34.76 um
+west   lsu_req_valid        1      57.61 um
+west   lsu_req_ready        1      56.17 um
+west   lsu_rsp_tag          6      7.50 to 10.28 um
+west   lsu_rsp_valid        1      58.67 um
+west   lsu_rsp_fault        3      59.72 to 61.26 um
+west   lsu_rsp_page_size    2      68.08 to 68.17 um
+west   lsu_rsp_rpn          36     67.12 to 72.40 um
+west   lsu_rsp_attr         12     69.80 to 72.59 um
+east   l2_arvalid           1      47.72 um
+east   l2_arready           1      47.24 um
+east   l2_araddr            48     6.92 to 38.51 um
+east   l2_arid              5      47.05 to 47.63 um
+east   l2_arlen             8      6.35 to 46.48 um
+east   l2_arsize            3      46.28 to 47.82 um
+east   l2_arburst           2      6.25 to 47.92 um
+east   l2_rvalid            1      46.86 um
+east   l2_rready            1      38.41 um
+east   l2_rid               5      43.88 to 44.75 um
+east   l2_rlast             1      48.20 um
+east   l2_rresp             2      7.40 to 47.53 um
+east   l2_rdata             256    48.01 to 72.59 um
+=====  ===================  =====  ===================
+
+Group 2 takes the region that holds the registers behind the divider gate,
+so the order of the groups along the south edge follows the layout. In the
+layout of signoff-r5 the scan pins of group 0 lie from 21.8 to 68.2 um
+along the south edge, those of group 2 from 70.5 to 118.3 um, group 1 from
+126.2 to 180.7 um and group 3 from 187.8 to 234.7 um. clk stands at
+121.07 um.
 
 Each interface has a budget for the chip's share of every path through its
 pins. The budgets are listed below.
@@ -111,10 +155,13 @@ bist\_         core_clk  1,000 ps   registers stand at the pins
 every pin      test_clk  1,000 ps   shift mode
 =============  ========  =========  =================================
 
-A budget is counted from the mean clock arrival at the block's registers. It
-holds only if the chip's clock reaches the load-store unit and the L2
-interface with the same insertion delay as it reaches the block's registers.
-Those trees are built to the insertion limit below.
+A budget is counted from the mean clock arrival at the block's registers.
+The constraints take the clock arrival at the register nearest that mean as
+the reference of every input and output delay, and the handed-off SDC names
+that register. A budget holds only if the chip's clock reaches the
+load-store unit and the L2 interface with the same insertion delay as it
+reaches the block's registers. Those trees are built to the insertion limit
+of section 5, and the arrival that they must match is given in section 5.1.
 
 5. Clock insertion
 ==================
@@ -123,27 +170,66 @@ In every mode the insertion delay from clk to every sink is at most 350 ps,
 or 420 ps through the divider gate, and the skew within each clock is at most
 80 ps.
 The planned and measured figures are listed below. The measured columns come
-from make checks at 438b8f1 on the extracted final layout. Skew is the
-spread of insertion over every sink of the clock, macro clock pins included.
+from the clock tree check of make checks in sign-off run signoff-r5 (commit
+978b3b0), on the extracted final layout, split by sink from its table. Skew is
+the spread of insertion over every sink of the clock, macro clock pins included.
 
 ==================================  =====  =======  ======  ==================  ==================
 Sinks                               Mode   Limit    Plan    SS                  FF
 ==================================  =====  =======  ======  ==================  ==================
-registers behind a group gate       func   350 ps   306 ps  207.8 to 219.5 ps   125.9 to 137.2 ps
-macro clock pins                    func   350 ps   306 ps  165.7 to 179.2 ps   104.4 to 117.4 ps
-registers behind the divider gate   func   420 ps   352 ps  211.7 to 214.5 ps   126.0 to 129.3 ps
-registers behind a group gate       shift  350 ps   306 ps  207.8 to 219.5 ps   125.9 to 137.2 ps
-skew within core_clk                func   80 ps            53.8 ps             32.9 ps
-skew within cfg_clk                 func   80 ps            2.8 ps              3.3 ps
-skew within test_clk                shift  80 ps            53.8 ps             32.9 ps
+registers behind a group gate       func   350 ps   306 ps  215.8 to 225.6 ps   129.1 to 143.0 ps
+macro clock pins                    func   350 ps   306 ps  166.3 to 178.0 ps   105.0 to 116.1 ps
+registers behind the divider gate   func   420 ps   352 ps  220.9 to 224.4 ps   131.8 to 135.6 ps
+registers behind a group gate       shift  350 ps   306 ps  215.8 to 225.6 ps   129.1 to 143.0 ps
+skew within core_clk                func   80 ps            59.3 ps             38.0 ps
+skew within cfg_clk                 func   80 ps            3.5 ps              3.8 ps
+skew within test_clk                shift  80 ps            59.3 ps             38.0 ps
 ==================================  =====  =======  ======  ==================  ==================
 
 The registers behind the divider gate are balanced to the core registers,
-not 46 ps behind them as planned. The macro clock pins arrive 29 to 54 ps
+not 46 ps behind them as planned. The macro clock pins arrive 38 to 59 ps
 ahead of the registers at SS, and they set the skew of core_clk and
-test_clk. Sign-off runs signoff-r3 and signoff-r4 give a mean clock
-arrival of 197 ps for core_clk and 196 ps for cfg_clk at SS, and 123 ps and
-118 ps at FF.
+test_clk. Sign-off run signoff-r5 gives a mean clock arrival of 203.9 ps for
+core_clk and 206.5 ps for cfg_clk at SS, and 126.7 ps and 125.3 ps at FF.
+
+5.1 Port registers
+------------------
+
+The clock arrival at the registers on lsu\_ and l2\_ port paths is listed
+below. These are the registers that capture from an input of the port or
+launch to an output of it. Each register's arrival is taken midway between
+its early and late arrival (5% derates), as the budgets count it, and the
+last column gives the largest late arrival, which the 350 ps limit bounds.
+The figures come from make port-figures on the extracted layout of sign-off
+run signoff-r5 (commit 978b3b0).
+
+=====  ======  =========  =========  ========  ==================  ============  =======
+Mode   Corner  Interface  Registers  Mean      Earliest to latest  Latest late   Limit
+=====  ======  =========  =========  ========  ==================  ============  =======
+func   SS      lsu\_      254        203.8 ps  201.6 to 207.0 ps   223.7 ps      350 ps
+func   SS      l2\_       320        203.0 ps  199.6 to 206.2 ps   223.1 ps      350 ps
+func   FF      lsu\_      254        126.7 ps  121.9 to 130.1 ps   140.1 ps      350 ps
+func   FF      l2\_       320        127.0 ps  122.9 to 128.6 ps   138.5 ps      350 ps
+shift  SS      lsu\_      253        203.8 ps  201.6 to 207.0 ps   223.7 ps      350 ps
+shift  SS      l2\_       319        203.0 ps  199.6 to 206.2 ps   223.1 ps      350 ps
+shift  FF      lsu\_      253        126.7 ps  121.9 to 130.1 ps   140.1 ps      350 ps
+shift  FF      l2\_       319        127.0 ps  122.9 to 128.6 ps   138.5 ps      350 ps
+=====  ======  =========  =========  ========  ==================  ============  =======
+
+The budgets count from the reference register of section 4. Its arrival and
+the mean over all registers of the clock are listed below, from the same run.
+
+=====  ======  ========  ====================================================  ==================  ========
+Mode   Corner  Clock     Reference register                                    Its arrival         Mean
+=====  ======  ========  ====================================================  ==================  ========
+func   SS      core_clk  ``u_group_cache.valid_bits[145]``                     186.2 to 220.2 ps   203.2 ps
+func   FF      core_clk  ``u_walk_queue.g_entry[13].u_entry.vsid[25]``         116.2 to 135.8 ps   126.0 ps
+shift  SS      test_clk  ``u_walk_queue.g_entry[2].u_entry.request[43]``       186.6 to 220.0 ps   203.3 ps
+shift  FF      test_clk  ``u_slb.key[8][34]``                                  116.1 to 135.8 ps   126.0 ps
+=====  ======  ========  ====================================================  ==================  ========
+
+The lsu\_ budget is 560 ps and the l2\_ budget 680 ps, in and out, in func
+mode. In shift mode every pin has 1,000 ps against test_clk.
 
 6. Power
 ========
@@ -197,8 +283,8 @@ section 11, gives the edge-by-edge rule.
 
 The chain order is handed off as a scan DEF, with a SCANCHAINS section that
 lists, for each chain, its scan_in pin, its registers in shift order and its
-scan_out pin. Chains 0 and 4 hold 682 registers and the others 681, 10,898
-in all (make checks at 438b8f1). Every register inverts the bit it passes
+scan_out pin. Chains 0, 4 and 8 hold 694 registers and the others 693,
+11,091 in all (make views-check in sign-off run signoff-r5). Every register inverts the bit it passes
 on, which the test program must allow for. The file is written from the routed design, after
 the chains are reordered by placement, and changes with every layout.
 
@@ -214,30 +300,140 @@ and can also be started over AXI4-Lite.
 8. Hand-off views
 =================
 
-``make views`` writes the hand-off views from the final layout. They are
-listed below.
+8.1 Views
+---------
 
-=====================  =================================  ==============================
-View                   File                               Content
-=====================  =================================  ==============================
-layout                 diver_mmu.gds                      merged with the kit's cells,
-                                                          fakeram macros as empty
-                                                          cells of their names
-abstract               diver_mmu.lef                      outline, pins, M1 to M7
-                                                          obstructions, M9 supply pins
-timing model           diver_mmu_SS.lib, _TT.lib,         one Liberty file per corner,
-                       _FF.lib                            func mode
-netlist                diver_mmu.v                        final, with scan
-parasitics             diver_mmu.spef                     from the final layout, with
-                                                          the kit's one set of rules
-constraints            diver_mmu_func.sdc,                one file per mode
-                       diver_mmu_shift.sdc
-chain order            diver_mmu.scandef                  scan DEF (section 7.2)
-=====================  =================================  ==============================
+``make views`` builds every view from the final layout into build/views,
+and ``make views-check`` reads each one as its user would. A clean checkout
+needs nothing else, since no view is committed. The views and the checks
+that hold them are listed below.
 
-The kit has no layout for its fakeram macros, so the chip must merge a
-layout for each of them. Each Liberty file carries its own corner's delays
-only. The insertion
-figures of section 5 are part of the hand-off. The block is released once the
-load-store unit and L2 interface owners accept the abstract and those
-figures.
+=================  ===================================  ==================================================
+View               File                                 Checked by
+=================  ===================================  ==================================================
+layout             diver_mmu.gds                        DRC and LVS of the sign-off command, which reads
+                                                        this file (make signoff)
+abstract           diver_mmu.lef                        check-view-lef, against the final netlist's ports
+                                                        and directions, the pin sides and layers, the
+                                                        layers that the final DEF uses, and the bumps and
+                                                        feed points of the drop analysis
+timing models      diver_mmu_func_SS.lib, _TT, _FF,     check-view-liberty, against the netlist's ports
+                   diver_mmu_shift_SS.lib, _TT, _FF     and the arcs that each mode times, and
+                                                        check-view-timing, against the layout's worst
+                                                        slack at the ports
+netlist            diver_mmu.v                          make equiv STAGE=6_final against the RTL, and the
+                                                        shift and BIST simulations of make checks
+parasitics         diver_mmu.spef                       check-view-timing, read with the netlist
+constraints        diver_mmu_func.sdc,                  check-view-timing, read alone in a new session
+                   diver_mmu_shift.sdc                  with the netlist and parasitics, against the
+                                                        mode's own constraints on the layout
+chain order        diver_mmu.scandef                    check-view-chains, against the netlist's scan
+                                                        flops, the flow's stitching order and the chains
+                                                        that the shift simulation ran
+=================  ===================================  ==================================================
+
+The abstract holds every pin on its edge and layer, a cover over each layer
+from M1 to M9, and the supply pins on the M9 straps, under each of the 20
+bumps of section 6. The chain order holds 16 chains from scan_in[N] to
+scan_out[N].
+
+Each timing model is written in a session of its own, with one corner
+loaded, from the mode's constraints without their input driving cells. It is
+one Liberty cell whose arcs hold the block's clock tree, so the chip
+propagates its clock only up to the block's clk pin. Each set of constraints
+is written at SS, after the parasitics are read, as sign-off reads them. Its
+port delays name the reference register of section 4 explicitly and read no
+other file. The kit has no layout for its fakeram macros, so the GDS holds
+each of them as an empty cell of its name, and the chip must merge a layout
+for each.
+
+8.2 Results
+-----------
+
+make views-check in sign-off run signoff-r5 (commit 978b3b0) passed every
+check. Its figures are listed below. The
+own constraints are those of constraints/, read on the final layout with
+its parasitics. The model columns give the worst slack of paths that start
+or end at a port, for the model in a chip level that holds only the block,
+with the same port delays moved by the reference register's arrival, and
+for the layout.
+
+=====  ======  ======  ===========  ===========  =========  =========
+Mode   Corner  Check   Own          Handed-off   Model      Layout
+                       constraints  SDC          at ports   at ports
+=====  ======  ======  ===========  ===========  =========  =========
+func   SS      setup   39.19 ps     39.19 ps     41.66 ps   39.19 ps
+func   SS      hold    44.46 ps     44.46 ps     46.75 ps   47.54 ps
+func   TT      setup   97.19 ps     96.60 ps     99.33 ps   97.19 ps
+func   TT      hold    27.64 ps     27.64 ps     28.18 ps   29.34 ps
+func   FF      setup   126.40 ps    125.28 ps    128.55 ps  126.40 ps
+func   FF      hold    13.88 ps     15.20 ps     12.31 ps   13.88 ps
+shift  SS      setup   346.67 ps    346.67 ps    348.88 ps  346.67 ps
+shift  SS      hold    44.46 ps     44.46 ps     47.07 ps   47.86 ps
+shift  TT      setup   687.01 ps    687.58 ps    688.92 ps  687.01 ps
+shift  TT      hold    27.64 ps     27.64 ps     28.61 ps   29.76 ps
+shift  FF      setup   879.93 ps    880.64 ps    881.90 ps  879.93 ps
+shift  FF      hold    13.83 ps     13.53 ps     12.26 ps   13.83 ps
+=====  ======  ======  ===========  ===========  =========  =========
+
+The models stand within 2.5 ps of the layout, and the check allows 10 ps,
+because a model shares no clock path between launch and capture and takes
+its drivers and loads from its tables. They are up to 2.5 ps optimistic for
+setup at the ports, which the chip must allow for. For hold they are up to
+1.6 ps pessimistic at SS and TT, and at FF they read 12.31 ps against the
+layout's 13.88 ps. The handed-off constraints give the own constraints' slack
+exactly at SS. At TT and FF the own constraints count from the register
+nearest that corner's mean, and the handed-off ones from the SS register,
+which arrives up to 1.3 ps away. The slack differs by no more than that, and
+the check allows it. These figures come from the flow's own extraction of the
+views, and differ from the sign-off command's by under 1 ps.
+
+The clock to output of cfg_phase, which the chip times from the model
+(section 2), is listed below for a 20 ps transition at clk and a 10 fF load.
+
+======  ============  ============
+Corner  Early         Late
+======  ============  ============
+SS      339.6 ps      368.8 ps
+TT      244.2 ps      262.1 ps
+FF      190.1 ps      202.3 ps
+======  ============  ============
+
+In the models, an input that only set_max_delay bounds (rst_n, cfg_rst_n),
+an input that the mode holds by case analysis, an unread input and a
+constant output of the sign-off configuration have no arc, and neither has
+scan_out in func mode nor l2_rready in shift mode, which stay constant
+there. Every other input has setup and hold arcs, and every other output
+a clock to output arc.
+
+8.3 Estimates
+-------------
+
+The memory macros have a typical timing view only, which the constraints
+derate by 10%. Every path through a macro is an estimate, and the first two
+columns above include such paths. No lsu\_ or l2\_ port path
+passes through a macro, so the port arcs of the models and the figures of
+section 5.1 don't rest on the macros' timing. They rest on their typical
+clock pin load, which the shared clock tree drives.
+
+8.4 Acceptance
+--------------
+
+Chip integration takes the block once the load-store unit and L2 interface
+owners accept the abstract and the insertion figures. Release 1.0 hands them
+over for that. An owner checks the following for the port:
+
+1. The pins of section 4, on their edge and layer, fit the owner's pin
+   plan, and the abstract's obstructions leave the owner's routing outside
+   the block.
+2. The owner's tree reaches its own port registers at the block's mean
+   arrival of section 5.1, at SS and at FF, and within the 350 ps limit.
+3. The owner's share of each path fits the budget of section 4 (560 ps for
+   lsu\_, 680 ps for l2\_), counted from that arrival.
+4. The chip's timing with the model of each mode and corner meets setup and
+   hold at every pin of the port.
+
+The figures of this section and of sections 4, 5 and 5.1 come from the
+layout of sign-off run signoff-r5. A later layout gives them again through
+make views-check and make port-figures. No owner's acceptance is recorded
+here.
