@@ -17,11 +17,11 @@ read interface at the east. The configuration registers, BIST controller and
 test control sit along the south edge beside their pins.
 
 Figures marked as estimates come from the plan. The measured figures name
-the run that made them. These are the sign-off runs signoff-r3 and
-signoff-r4, which give the same figures and of which signoff-r4 passes every
-check, and the project's own checks, make checks at 438b8f1. All measure the
-layout of commit d1f7c54 with WALK_ENTRIES 18, which 438b8f1 rebuilds
-unchanged.
+the run that made them. Most come from sign-off run signoff-r5, which
+``make signoff`` ran from a clean checkout of commit 978b3b0, with the
+project's checks on the same build (runs/signoff-r5.rst). Where a figure
+comes from an earlier layout, that of commit d1f7c54 before the two RTL
+changes after the freeze, its run is named.
 
 2. Clocks and modes
 ===================
@@ -66,12 +66,11 @@ macro clock pins, test control       balanced to 306  350 ps   44 ps
 ===================================  ===============  =======  ======
 
 The plan had the configuration registers 46 ps behind the core registers.
-The built tree balances them instead. In make checks at 438b8f1 at SS, the
-registers behind the divider gate see 211.7 to 214.5 ps and those behind a
-group gate 207.8 to 219.5 ps. The three ungated test-control registers see
-202.2 to 207.6 ps. The macro clock pins are not balanced to the registers.
-They see 165.7 to 179.2 ps, 29 to 54 ps ahead, so the spread within core_clk
-is 53.8 ps of the 80 ps limit. Hold repair in shift mode goes on the scan
+The built tree balances them instead. In the clock tree check of signoff-r5
+at SS, the registers behind the divider gate see 220.9 to 224.4 ps and the
+other registers 215.8 to 225.6 ps. The macro clock pins are not balanced to
+the registers. They see 166.3 to 178.0 ps, 38 to 59 ps ahead, so the spread
+within core_clk is 59.3 ps of the 80 ps limit. Hold repair in shift mode goes on the scan
 data paths, never on the tree. The measured figures are in Diver-MMU
 Integration Notes, section 5.
 
@@ -85,19 +84,19 @@ Every register but the three test-control registers (the two bits of the
 rotation counter and the register that samples test_mode) is a scan flop.
 The flops are swapped in after the floorplan and stitched after global
 placement in placement order. The figures are listed below. The measured
-column comes from make checks at 438b8f1, which reads the final scan DEF.
+column comes from the checks of signoff-r5, which read the final scan DEF.
 
 ===============================  =====================  ==========================
 Item                             Estimate               Measured
 ===============================  =====================  ==========================
-scan registers                   about 9,500            10,898
+scan registers                   about 9,500            11,091
 chains                           16, in 4 groups of 4   16, in 4 groups of 4
-registers in a chain             about 594              681 or 682
-chain balance                    within 2%, 12 flops    1 flop, 0.15%
-test_clk edges to load           about 2,380 (5.9 us)   2,725 (6.8 us)
+registers in a chain             about 594              693 or 694
+chain balance                    within 2%, 12 flops    1 flop, 0.14%
+test_clk edges to load           about 2,380 (5.9 us)   2,773 (6.9 us)
 ===============================  =====================  ==========================
 
-The load takes 682 shifts of group 0, the last at edge 4 x 681 + 1.
+The load takes 694 shifts of group 0, the last at edge 4 x 693 + 1.
 
 Group membership is decided by placement. The core is cut from west to east
 into four regions of equal register count. The registers behind the divider
@@ -144,26 +143,26 @@ flops counted:
 ``core area = (cell area with scan flops + 12,313 um2) / 0.53``
 
 The sizes are derived below. The measured column gives the first
-floorplan of the final layout, as make checks at 438b8f1 reports it, and the
-core area of signoff-r4.
+floorplan of the final layout, as the checks of signoff-r5 report it, and the
+core area of signoff-r5. The outline itself was fixed at RTL freeze.
 
 ================================  ======================  ==========================
 Item                              Plan estimate           Measured
 ================================  ======================  ==========================
-cell area with scan flops         8,200 um2               7,627 um2
-scan swap share of it             about 700 um2           about 795 um2
+cell area with scan flops         8,200 um2               7,737 um2
+scan swap share of it             about 700 um2           about 810 um2
 macro area, by LEF outlines       12,313 um2              12,313 um2
 core area                         38,700 um2              37,683 um2
 core, width x height              241 x 161 um            237.76 x 158.49 um
 die, with 2.16 um core margin     245 x 165 um            242.08 x 162.81 um
-cell density outside the macros   about 31%               30.1%
+cell density outside the macros   about 31%               30.5%
 ================================  ======================  ==========================
 
-The scan swap adds 0.073 um2 to each of the 10,898 scan registers. Cells
-and macros fill 52.94% of the core at the first floorplan. After placement,
-buffering and hold repair the cells take 8,233 um2 and the core is 55.0%
-full (signoff-r4). The outline is fixed at RTL freeze and does not follow
-later synthesis runs.
+The scan swap adds 0.073 um2 to each of the 11,091 scan registers. Cells
+and macros fill 53.23% of the core at the first floorplan. After placement,
+buffering and hold repair the cells take 8,432 um2 and the core is 55.5%
+full (signoff-r5). The outline is fixed at RTL freeze (52.94% then) and does
+not follow later synthesis runs.
 
 6. Macro row
 ============
@@ -183,7 +182,7 @@ gap between backs                  2 um, 3 of them
 halo                               1 um beside, 2 um above and below
 row length                         9 x 16.72 + 5 x 12 + 3 x 2 = 216.5 um
 edge gap, each side                10.8 um west, 10.7 um east, in the
-                                   237.76 um core of signoff-r4
+                                   237.76 um core of signoff-r5
 =================================  =====================================
 
 The two macros of a pair are mirrored so that their pins, on the west edge in
@@ -247,7 +246,7 @@ alternating in a checkerboard, so each rail's bumps are 100 um apart along a
 row. Each bump is modelled as a 16 um pad on the M9 straps. It is fed along
 the pad at points 2 um apart on every M9 strap of its own rail under it.
 With M9 pairs every 10.8 um, every pad covers one or two straps of its rail.
-The 242.08 x 162.81 um die of signoff-r4 holds five columns and four rows,
+The 242.08 x 162.81 um die holds five columns and four rows,
 20 bumps, ten for each rail, and the two rows over the macro row hold five
 bumps of each rail. The south and north rows stand 6.4 um inside the die
 edge, beyond the ends of the M9 straps, so only the points that lie on a
@@ -288,29 +287,32 @@ row are therefore three times as dense as elsewhere from the first grid. In
 scan shift with random fill no macro is accessed, and the logic's shift
 power is kept to about a quarter of an unstaggered shift by the rotation.
 The drop check still takes every macro at 4 mW in shift, 50 mW of the
-56.2 mW at 1.25 times, so its shift figures overstate the macros' share.
+56.6 mW at 1.25 times, so its shift figures overstate the macros' share.
 
-The measured figures are listed below. The first two columns come from make
-checks at 438b8f1, with cell power from the workload and scan shift
-simulations of the final netlist. The last column is a second run of the
-same check at 438b8f1 that takes each group-cache macro as accessed every
-cycle. The workload enables those macros 78% of the time, so this run counts
+The measured figures are listed below. The first two columns come from the
+checks of signoff-r5, with cell power from the workload and scan shift
+simulations of the final netlist. The last column is a run of the same check
+on the layout of commit d1f7c54 (at 438b8f1, runs/ir-01.rst) that takes each
+group-cache macro as accessed every cycle, and was not rerun on the current
+layout. The workload enables those macros 78% of the time, so this run counts
 each at 4 / 0.78 = 5.1 mW.
 
 ============================  =====  ================  ================  ================
 Figure                        Limit  Hit-and-fill      Scan shift        Hit-and-fill,
                                                                          every cycle
 ============================  =====  ================  ================  ================
-block power at 1.25 times            73.0 mW           56.2 mW           85.5 mW
-drop on VDD                   3%     2.55%, 17.9 mV    2.19%, 15.3 mV    2.63%, 18.4 mV
-drop on VSS                   3%     2.06%, 14.4 mV    2.41%, 16.9 mV    2.50%, 17.5 mV
+block power at 1.25 times            74.0 mW           56.6 mW           85.5 mW
+drop on VDD                   3%     2.65%, 18.6 mV    2.19%, 15.3 mV    2.63%, 18.4 mV
+drop on VSS                   3%     2.20%, 15.4 mV    2.42%, 16.9 mV    2.50%, 17.5 mV
 ============================  =====  ================  ================  ================
 
 Sign-off runs signoff-r3 and signoff-r4 found 2.17% on VDD and 2.96%
 (20.7 mV) on VSS at 1.0 times their own power of 44.7 mW. Both fed each bump
 at one point a strap at the pad's centre, 12 points for VDD and 16 for VSS.
 With the feed points along each pad, 84 for VDD and 112 for VSS, sign-off's
-drop check read 1.74% on VDD and 1.39% on VSS (run ir-r6).
+drop check read 1.74% on VDD and 1.39% on VSS (run ir-r6), and 1.85%
+(12.9 mV) on its worst rail at 1.0 times its own power of 45.5 mW in
+signoff-r5.
 
 9. Timing budgets
 =================
