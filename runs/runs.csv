@@ -29,3 +29,8 @@ signoff-r3,d1f7c54,signoff,32.5,0,14.4,0,0,8233,27 checks pass; gatesim final/te
 ir-01,438b8f1,checks,,,,,,,drop at 1.25x: hit-and-fill 2.55% VDD (2.63% with macros every cycle); shift 2.41% VSS
 signoff-r4,fbd248e,signoff,32.5,0,14.4,0,0,8233,SIGNOFF PASS: 29 passed; same layout as r3 with the shift test watching scan_out
 ir-r6,cf9baf3,signoff power+ir,,,,,,,sign-off drop with feed points along each pad: VDD 1.74% VSS 1.39% at 1.0x (was 2.96% with centre points)
+s2-full,4eab5c1,signoff,25.3,0,14.7,0,0,8400,secondary read waits in the pipeline; 27 pass; gatesim final walks and queue fail with a bench being edited during the run; record fails on the moved layout (not kept as a record)
+bench-range,d1fe025,bench,,,,,,,all 11 runs pass at 8 18 24 entries; worst progress 106/384 144/864 214/1152 cycles (runs/bench-range.rst)
+model,4eab5c1,model,,,,,,,35 of 35 rows as expected at 4 threads in 15 min 51 s; new bad inputs pipeline_steer_return and pipeline_steer_queue fail (doc/model_check.rst)
+signoff-r5,978b3b0,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout in 39 min 37 s: SIGNOFF PASS 28 passed; all own checks and view checks pass (runs/signoff-r5.rst)
+release-r5,978b3b0,signoff --release,40.0,0,14.2,0,0,8432,make release on the build of signoff-r5 in 26 min 44 s: SIGNOFF PASS 29 passed as a release (runs/signoff-r5.rst)

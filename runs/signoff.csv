@@ -1,16 +1,16 @@
 name,figure,value
 diver_mmu,bench_hit_latency_cycles,9
 diver_mmu,bench_hit_throughput_pct,100
-diver_mmu,cell_area_um2,8232.7
+diver_mmu,cell_area_um2,8431.98
 diver_mmu,core_area_um2,37682.9
 diver_mmu,die_area_um2,39413.4
 diver_mmu,excepted_endpoints,24
 diver_mmu,exceptions,8
-diver_mmu,hold_slack_ns,0.014384
+diver_mmu,hold_slack_ns,0.014222
 diver_mmu,max_delays_ns,3.75
 diver_mmu,period_ns,1.25
-diver_mmu,power_mw,44.6839
-diver_mmu,setup_slack_ns,0.032489
-diver_mmu,synth_cells,47248
-diver_mmu,timed_endpoints,57300
-diver_mmu,wire_length_um,541604
+diver_mmu,power_mw,45.53
+diver_mmu,setup_slack_ns,0.040014
+diver_mmu,synth_cells,47111
+diver_mmu,timed_endpoints,58267
+diver_mmu,wire_length_um,566114
