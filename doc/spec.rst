@@ -440,8 +440,10 @@ its leader and every follower.
 
 Woken requests replay with priority over new requests. A request woken by a segment
 walk replays from stage 1. A request woken by a group or host walk replays from
-stage 3 with the group it waited for. Replays from stage 3 go before replays from
-stage 1, and each of the two kinds goes round robin over the entries.
+stage 3 with the group it waited for. A request restarted by an invalidation
+(section 9) also replays from stage 1. Replays from stage 3 go before replays from
+stage 1, and each of the two kinds goes round robin over the entries, from the entry
+after the last one granted.
 
 A secondary read that loses its slot to a fill beat waits in the steer register and
 takes the first cycle without a fill, ahead of replays and new requests. Stages 0 to

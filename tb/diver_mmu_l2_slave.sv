@@ -134,6 +134,7 @@ module diver_mmu_l2_slave
     end else begin
       bench.l2_read_count[l2_araddr] = 1;
     end
+    bench.l2_read_id[l2_araddr] = id;
     case (kind)
       READ_SEGMENT: bench.l2_segment_reads++;
       READ_GROUP:   bench.l2_group_reads++;

@@ -315,6 +315,7 @@ package diver_mmu_tb_pkg;
     int               l2_host_reads;
     int               l2_outstanding;
     int               l2_read_count [bit [47:0]];
+    int               l2_read_id    [bit [47:0]];
     int               l2_beat_runs[$];
     longint           l2_last_beat [bit [47:0]];
 

@@ -1136,6 +1136,15 @@ package diver_mmu_tb_runs_pkg;
       return $sformatf("%0d to %0d", low, high);
     endfunction
 
+    function string entry_text(int values[$]);
+      string text;
+      text = "";
+      foreach (values[i]) begin
+        text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+      end
+      return text;
+    endfunction
+
     // A native group on a free set, empty in memory, whose neighbour on the
     // same set (group bit 8 inverted) is empty too
     function bit [27:0] empty_group_pair(ref bit used[256]);
@@ -2815,6 +2824,182 @@ package diver_mmu_tb_runs_pkg;
       bench.legacy.delete();
     endtask
 
+    // Walks read and queued on the set
+    task restart_queue_wait(ref page_t pages[$], ref int reads_before[$], input int count, input int outstanding,
+                            input string what);
+      int waited;
+      bit ready;
+      waited = 0;
+      ready  = 1'b0;
+      while (!ready && waited < 1500) begin
+        tick();
+        waited++;
+        ready = bench.l2_outstanding <= outstanding;
+        for (int index = 0; index < count; index++) begin
+          ready &= reads_of(pages[index].primary_address) == reads_before[index] + 1;
+        end
+      end
+      ticks(40);
+      bench.check(ready, $sformatf("restart order: %s", what));
+    endtask
+
+    // Order of restarts from stage 1. Four pages, each with its entry in its
+    // secondary group, read their primary groups and then wait with no read
+    // outstanding, since their secondary groups share a set with a long read.
+    // A request on a new segment, accepted between them at the position given,
+    // makes the last stage-1 replay, alone, once the four wait. A flush that
+    // also clears ENABLE then restarts the four together, and each ends with
+    // the disabled fault in its stage-1 pass. Their responses must follow the
+    // entries round robin from the one after the marker's.
+    task config_restart_order(int marker_position);
+      segment_t  segment;
+      segment_t  other;
+      page_t     warm;
+      page_t     blocker;
+      page_t     marker;
+      page_t     pages[$];
+      page_t     page;
+      bit [47:0] marker_segment;
+      bit [7:0]  set;
+      int        blocker_reads;
+      int        marker_reads;
+      int        reads_before[$];
+      int        ids[$];
+      int        entries[$];
+      int        expected_order[$];
+      int        seen_order[$];
+      int        marker_id;
+      int        marker_entry;
+      int        first;
+      int        id;
+      int        waited;
+      bit        ready;
+
+      flush();
+      l2_profile(8, 8, 100, 0);
+      set     = 8'h3C + 8'(4 * marker_position);
+      segment = new_segment(1'b0, 2'd0);
+      warm    = new_page(segment, 1'b0, 8'h66);
+      send_alone(warm.request, id);
+
+      // Long read on the set
+      blocker = new_page(segment, 1'b0, set);
+      blocker_reads = reads_of(blocker.primary_address);
+      l2_profile(1000, 1000, 100, 0);
+      void'(send(blocker.request));
+      waited = 0;
+      while (reads_of(blocker.primary_address) == blocker_reads && waited < 200) begin
+        tick();
+        waited++;
+      end
+      bench.check(reads_of(blocker.primary_address) == blocker_reads + 1, "restart order: the long read never issued");
+      l2_profile(8, 8, 100, 0);
+
+      // Secondary groups on the same set
+      while (pages.size() < 4) begin
+        page = new_page(segment, 1'b1, 8'(~set));
+        if (page.secondary_group[7:0] != set) begin
+          page = new_page(segment, 1'b1, set);
+        end
+        ready = page.secondary_group[7:0] == set && page.secondary_group != blocker.primary_group &&
+                page.primary_group[7:0] != set;
+        foreach (pages[i]) begin
+          ready &= page.primary_group != pages[i].primary_group && page.secondary_group != pages[i].secondary_group;
+        end
+        if (ready) begin
+          pages.push_back(page);
+          reads_before.push_back(reads_of(page.primary_address));
+        end
+      end
+      other          = new_segment(1'b0, 2'd0);
+      marker         = new_page(other, 1'b0, 8'h5A);
+      marker_segment = bench.model.segment_address(marker.request, bench.settings_now);
+      marker_reads   = reads_of(marker_segment);
+
+      // Pages ahead of the marker
+      for (int index = 0; index < marker_position; index++) begin
+        ids.push_back(send(pages[index].request));
+      end
+      restart_queue_wait(pages, reads_before, marker_position, 1, "the first walks did not queue behind the long read");
+
+      // Marker, its segment data held until the rest wait
+      l2_profile(150, 150, 100, 0);
+      marker_id = send(marker.request);
+      waited    = 0;
+      while (reads_of(marker_segment) == marker_reads && waited < 200) begin
+        tick();
+        waited++;
+      end
+      l2_profile(8, 8, 100, 0);
+      for (int index = marker_position; index < 4; index++) begin
+        ids.push_back(send(pages[index].request));
+      end
+      restart_queue_wait(pages, reads_before, 4, 2, "the last walks did not queue behind the long read");
+      waited = 0;
+      while (!(bench.done.exists(marker_id) && bench.l2_outstanding == 1) && waited < 400) begin
+        tick();
+        waited++;
+      end
+      ticks(40);
+      bench.check(bench.done.exists(marker_id) && bench.l2_outstanding == 1,
+                  "restart order: the marker did not answer while the four waited");
+      marker_entry = bench.l2_read_id[marker.primary_address];
+      foreach (pages[i]) begin
+        entries.push_back(bench.l2_read_id[pages[i].primary_address]);
+      end
+
+      // Flush with ENABLE cleared
+      cfg_write(REG_CTRL, {29'h0, 1'b1, bench.settings_now.guest, 1'b0});
+      waited = 0;
+      ready  = 1'b0;
+      while (!ready && waited < 400) begin
+        tick();
+        waited++;
+        ready = 1'b1;
+        foreach (ids[i]) begin
+          ready &= bench.done.exists(ids[i]);
+        end
+      end
+      bench.check(ready, "restart order: the four requests did not answer before the long read ended");
+
+      // Round robin from the entry after the marker
+      expected_order = entries;
+      expected_order.sort();
+      first = 0;
+      for (int index = expected_order.size() - 1; index >= 0; index--) begin
+        if (expected_order[index] > marker_entry) begin
+          first = index;
+        end
+      end
+      for (int count = 0; count < first; count++) begin
+        expected_order.push_back(expected_order.pop_front());
+      end
+      for (int count = 0; count < 4 && ready; count++) begin
+        int earliest;
+        earliest = -1;
+        foreach (ids[i]) begin
+          if (!(entries[i] inside {seen_order}) &&
+              (earliest < 0 || bench.done[ids[i]].response_cycle < bench.done[ids[earliest]].response_cycle)) begin
+            earliest = i;
+          end
+        end
+        if (earliest < 0) begin
+          break;
+        end
+        seen_order.push_back(entries[earliest]);
+        expect_fault(ids[earliest], FAULT_DISABLED, "restart order");
+      end
+      $display("INFO restart order: last stage-1 replay entry %0d, entries %s restarted as %s", marker_entry,
+               entry_text(entries), entry_text(seen_order));
+      bench.check(seen_order == expected_order,
+                  $sformatf("restart order: entries restarted from stage 1 answered as %s, round robin after entry %0d gives %s",
+                            entry_text(seen_order), marker_entry, entry_text(expected_order)));
+
+      wait_idle(5000, "restart order");
+      set_ctrl(1'b1, bench.settings_now.guest);
+      l2_profile(4, 24);
+    endtask
+
     // An invalidation while secondary reads wait behind fill beats. Eight
     // pages with their entries in their secondary groups lead walks whose
     // data returns in runs of beats, so each replay's secondary read waits
@@ -2891,6 +3076,9 @@ package diver_mmu_tb_runs_pkg;
         config_stale_fill(kind);
       end
       config_hits_across_flush();
+      for (int position = 1; position < 4; position++) begin
+        config_restart_order(position);
+      end
       foreach (walk_leaders[i]) begin
         config_stale_error(walk_leaders[i]);
       end
