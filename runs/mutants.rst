@@ -1,10 +1,10 @@
 .. ============================================================================
-.. mutants.rst : mutant survivors of the sign-off run signoff-r5
+.. mutants.rst : mutant survivors of the sign-off runs signoff-r5 and r6
 .. ============================================================================
 
-===========================================
-signoff-r5 mutants: Survivors and Answers
-===========================================
+=================================================
+signoff-r5 and r6 mutants: Survivors and Answers
+=================================================
 
 1. Run
 ======
@@ -25,6 +25,14 @@ left three survivors::
         'state == STATE_READ' stuck at 1 in '(state == STATE_READ) & woken', in the
         logic of u_walk_queue.g_entry[9].u_entry.ended_fault_next
 
+Sign-off run signoff-r6 (commit 93c190c, runs/signoff-r6.rst) drew the same
+mutants with the replay-order test of section 2.2 added to the bench. It caught
+30 of 30 and 18 of 20, and left mutants 105 and 107::
+
+    PASS  mutants      2 of 2 items passed, 1704 s
+        note: survivor 105 (control): rtl/diver_mmu_walk_entry.sv:135: ...
+        note: survivor 107 (control): rtl/diver_mmu_walk_entry.sv:222: ...
+
 The list below also answers the survivors of earlier full draws (run full-r4, on
 the RTL of the freeze, and a draw on the RTL of commit 4eab5c1), which the bench
 now catches. The draw follows each expression's own text, so the numbers move
@@ -34,11 +42,12 @@ between RTL versions.
 ============
 
 =========  ===========  ===================================  ====================================
-full-r4    signoff-r5   Line and change                      Answer
+full-r4    signoff-r5   Line and change                      Answer, and signoff-r6
 =========  ===========  ===================================  ====================================
 4          5, caught    diver_mmu_config.sv:335,             test, bist run (section 2.1)
                         invalidate_seen inverted
-6          7, survives  diver_mmu_round_robin.sv:38,         no test (section 2.2)
+6          7, survives  diver_mmu_round_robin.sv:38,         test, config run (section 2.2),
+                                                             caught in signoff-r6
                         u_replay1_turn advance inverted
 105        105,         diver_mmu_walk_entry.sv:135,         argument and proof (section 2.3)
            survives     'state == STATE_READ' stuck at 1
@@ -80,8 +89,21 @@ turn of the entries on a request's wait only while new requests keep arriving, a
 the forward-progress check, which would show a long wait, held in every run with
 the mutant. Section 5.2 lets responses return in any order, so the order shows
 only in which of the woken requests responds first. Section 8.2 now states round
-robin among the replays of one kind, so the mutant breaks a stated rule that no
-bench test checks (section 3).
+robin among the replays of one kind, from the entry after the last one granted,
+and that a restart after an invalidation is a stage-1 replay. The config run now
+checks that order (``config_restart_order``, commit 93c190c): four requests wait
+with no read outstanding, a marker request's stage-1 replay runs alone, and one
+CTRL write flushes and disables, so the four restart together and answer with
+the disabled fault in grant order. Their entries come from l2_arid, and the
+order must be round robin from the entry after the marker's. With the mutant
+written into a copy of the RTL, the config run fails at seeds 1 to 4::
+
+    ERROR 10939.69 ns cycle 8751 [config] restart order: entries restarted from
+    stage 1 answered as 1 3 4 5, round robin after entry 2 gives 3 4 5 1
+
+The test separates the two orders only where the marker's entry falls between
+the four; the present allocation gives that in all three trials, and each trial
+prints its entries.
 
 2.3 Terms that the entry's states make constant
 -----------------------------------------------
@@ -126,9 +148,6 @@ writes a flush one cycle later in each of 40 trials
 3. Open points
 ==============
 
-Mutant 7 changes a rule that the specification states (section 8.2: each kind of
-replay goes round robin over the entries), and no bench test checks the order in
-which requests woken together replay from stage 1. It stays a survivor and a listed
-weakness of the bench until such a test is written. Mutants 105 and 107 stay
-survivors of the sign-off command, which proves neither, although the arguments and
-miters above show that they change no output.
+Mutants 105 and 107 stay survivors of the sign-off command, which proves neither,
+although the arguments and miters above show that they change no output. The
+miters were run outside the project and are not kept in it.

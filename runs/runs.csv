@@ -35,3 +35,5 @@ model,4eab5c1,model,,,,,,,35 of 35 rows as expected at 4 threads in 15 min 51 s;
 signoff-r5,978b3b0,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout in 39 min 37 s: SIGNOFF PASS 28 passed; all own checks and view checks pass (runs/signoff-r5.rst)
 release-r5,978b3b0,signoff --release,40.0,0,14.2,0,0,8432,make release on the build of signoff-r5 in 26 min 44 s: SIGNOFF PASS 29 passed as a release (runs/signoff-r5.rst)
 ci-r5,71cd756,ci,,,,,,,.ci/run on a clean clone beside the release run: 6 of 7 steps pass; the mutant check stopped with Text file busy from the sign-off command's runner; make bench alone in the same clone then passed (mutants 29/30 18/20)
+signoff-r6,93c190c,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout of the release commit in 37 min 48 s: SIGNOFF PASS 28 passed; same synthesized netlist and final DEF as signoff-r5; mutants 30/30 18/20 (runs/signoff-r6.rst)
+release-r6,93c190c,signoff --release,40.0,0,14.2,0,0,8432,make release on the build of signoff-r6 in 32 min 27 s: SIGNOFF PASS 29 passed as a release (runs/signoff-r6.rst)
