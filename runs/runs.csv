@@ -37,3 +37,4 @@ release-r5,978b3b0,signoff --release,40.0,0,14.2,0,0,8432,make release on the bu
 ci-r5,71cd756,ci,,,,,,,.ci/run on a clean clone beside the release run: 6 of 7 steps pass; the mutant check stopped with Text file busy from the sign-off command's runner; make bench alone in the same clone then passed (mutants 29/30 18/20)
 signoff-r6,93c190c,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout of the release commit in 37 min 48 s: SIGNOFF PASS 28 passed; same synthesized netlist and final DEF as signoff-r5; mutants 30/30 18/20 (runs/signoff-r6.rst)
 release-r6,93c190c,signoff --release,40.0,0,14.2,0,0,8432,make release on the build of signoff-r6 in 32 min 27 s: SIGNOFF PASS 29 passed as a release (runs/signoff-r6.rst)
+ci-r6,44fe817,ci,,,,,,,.ci/run on a clean clone with nothing else running: 7 of 7 steps pass in 749 s (mutants 30/30 18/20)
