@@ -19,7 +19,7 @@ budget=${EQUIV_BUDGET:-900}
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
-    echo "FAIL eqcheck $*"
+    echo "FAIL netlist_equiv $*"
     exit 1
 }
 
@@ -136,4 +136,4 @@ run_job() {
 cd "$work" || fail "cannot enter $work"
 run_job equiv_rtl    || fail "RTL against the synthesized netlist, see $work/equiv_rtl.out"
 run_job equiv_layout || fail "synthesized netlist against $netlist, see $work/equiv_layout.out"
-echo "PASS eqcheck $netlist equal to the RTL with scan_en held at 0"
+echo "PASS netlist_equiv $netlist equal to the RTL with scan_en held at 0"
