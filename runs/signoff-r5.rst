@@ -197,7 +197,10 @@ netlist ran on the same build in the same command, and all passed::
     PASS view_timing handed-off SDC within 1.32 ps of the own constraints, models within
          2.5 ps of the layout at the ports
     PASS view_chains 4 items, 16 chains, 11091 registers, as simulated
-    PASS eqcheck build/views/diver_mmu.v equal to the RTL with scan_en held at 0
+    PASS netlist_equiv build/views/diver_mmu.v equal to the RTL with scan_en held at 0
+
+The last line is quoted under the label netlist_equiv, which the proof prints
+from release 1.1 on. The run printed the same verdict under the checker's name.
 
 The drop check gave, at 1.25 times each workload, with the bump feed points of
 signoff/diver_mmu_power.toml:

@@ -58,7 +58,10 @@ passed on the same build, with the figures of signoff-r5::
     PASS view_timing handed-off SDC within 1.32 ps of the own constraints, models within
          2.5 ps of the layout at the ports
     PASS view_chains 4 items, 16 chains, 11091 registers, as simulated
-    PASS eqcheck build/views/diver_mmu.v equal to the RTL with scan_en held at 0
+    PASS netlist_equiv build/views/diver_mmu.v equal to the RTL with scan_en held at 0
+
+The last line is quoted under the label netlist_equiv, which the proof prints
+from release 1.1 on. The run printed the same verdict under the checker's name.
 
 3. Release bars
 ===============
