@@ -152,7 +152,8 @@ The block keeps to the AXI4 read rules, and adds the following:
 - Beats of different IDs may interleave in any order. Beats of one ID come in
   order. l2_rready is never held low, so the L2 side never waits.
 - OKAY and EXOKAY beats carry data. SLVERR or DECERR on any beat makes the
-  whole read fail (section 8, bus errors).
+  whole read fail (section 8, bus errors). From release 1.1 the first such
+  beat is also recorded in the registers (section 6).
 - Two group reads with the same cache index (group number bits 7:0, native
   or guest table) are never outstanding together.
 - The block never writes memory and has no write channels.
@@ -203,7 +204,8 @@ time:
   handshake. cfg_rvalid stays high until cfg_rready.
 - Address bits 1:0 are ignored. A listed register answers OKAY. An unlisted
   address answers SLVERR, reads 0, and a write to it changes nothing.
-- A write to STATUS answers OKAY and changes nothing.
+- A write to STATUS answers OKAY and changes nothing, except that from
+  release 1.1 a 1 in bit 3 with cfg_wstrb[0] at 1 clears BUS_ERROR.
 - Byte strobes are honoured. A field in a byte whose strobe is 0 keeps its
   value.
 - The write and read channels are independent. When a read and a write of
@@ -216,14 +218,15 @@ time:
 
 The registers are listed below. Field layouts, ranges and reset values are
 in the specification, section 6. The last column gives what a write does
-beyond storing its fields.
+beyond storing its fields. Rows marked 1.1 were added by ECO 1 in release 1.1.
 
 =======  ===================  ======  =====  ==============================================
 Offset   Name                 Access  Reset  Effect of a write
 =======  ===================  ======  =====  ==============================================
 0x00     CTRL                 RW      0      FLUSH at 1 is an invalidation. BIST at 1
                                              starts BIST. ENABLE and GUEST are stored.
-0x04     STATUS               RO      0      none
+0x04     STATUS               RO      0      bit 3 at 1 with byte 0 enabled clears
+                                             BUS_ERROR (1.1)
 0x08     GUEST_PARTITION      RW      0      invalidation
 0x10     SEG_BASE_LO          RW      0      invalidation
 0x14     SEG_BASE_HI          RW      0      invalidation
@@ -237,6 +240,8 @@ Offset   Name                 Access  Reset  Effect of a write
 0x40     HOST_BASE_LO         RW      0      invalidation
 0x44     HOST_BASE_HI         RW      0      invalidation
 0x48     HOST_SIZE            RW      0      invalidation, size held to 0 to 36
+0x50     ERROR_ADDR_LO        RO      0      none, answers OKAY (1.1)
+0x54     ERROR_ADDR_HI        RO      0      none, answers OKAY (1.1)
 =======  ===================  ======  =====  ==============================================
 
 A write to a register from 0x08 to 0x48 is an invalidation whatever its byte
@@ -253,7 +258,14 @@ The effects of a write reach the core domain as follows:
   which one is free.
 - STATUS shows the core domain's state at some edge between the read
   address handshake and cfg_rvalid. BUSY is 1 while any walk queue entry is
-  occupied, hits in flight included.
+  occupied, hits in flight included. ERROR_ADDR_LO and ERROR_ADDR_HI read
+  in the same way.
+- A clear of BUS_ERROR takes effect at the core edge one core cycle before
+  the edge at which the write's cfg_bvalid is first high.
+- An error beat reaches the record at the core edge after the one at which
+  it is sampled at the pins (l2_rvalid at 1), because the read port registers
+  the beat. BUS_ERROR is set at that edge, and the record takes the l2_araddr
+  of the read with the beat's l2_rid, and the beat's l2_rresp.
 
 7. Latency and throughput
 =========================
@@ -368,7 +380,22 @@ free, a testbench must accept every outcome listed.
        beat leaves the set invalid.
    * - Bus error on a stale read
      - The requests restart as after any invalidation. None ends with the bus
-       fault because of that read.
+       fault because of that read. From release 1.1 the read is recorded like
+       any other (specification, section 6.1).
+   * - Bus error against BUS_ERROR already at 1 (1.1)
+     - BUS_ERROR stays 1 and ERROR_ADDR_LO and ERROR_ADDR_HI keep the first
+       error's read and response.
+   * - Clearing write of STATUS against a bus error (1.1)
+     - Counted at the edge at which the clear takes effect (section 6) and the
+       edge at which the error reaches the record. An error one core cycle
+       before the clear is cleared with the bit. An error in the same cycle
+       wins: BUS_ERROR stays 1 and the record is the new error's. An error one
+       cycle after the clear sets the bit again and is recorded. No error beat
+       is lost.
+   * - Bus error against a configuration reset (1.1)
+     - The record is cleared while the reset acts in the core domain, and an
+       error beat in that time is not recorded. Which of the beats within
+       four core cycles of the release of cfg_rst_n are recorded is free.
 
 9. Resets
 =========
@@ -395,12 +422,12 @@ specification, section 10.1, gives the effect inside.
        drops its outstanding reads.
      - Reads outstanding complete and their beats are discarded.
    * - cfg\_
-     - Transfers go on. Registers keep their values. STATUS reads BUSY, and
-       the BIST bits, at 0.
+     - Transfers go on. Registers keep their values, and from release 1.1
+       the bus error record too. STATUS reads BUSY, and the BIST bits, at 0.
      - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are 0.
        A transfer in progress is dropped, and the AXI4-Lite master is reset
        with cfg_rst_n. Registers return to their reset values, which is an
-       invalidation.
+       invalidation, and from release 1.1 the bus error record is cleared.
    * - bist\_
      - bist_done and bist_fail are 0. A BIST run in progress is abandoned.
      - No effect. A BIST run goes on.

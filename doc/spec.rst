@@ -323,17 +323,20 @@ the host cache macro.
 6. Registers
 ============
 
-The registers sit in the cfg_clk domain. Unlisted addresses read 0 and answer
-SLVERR, and writes to them change nothing. Reset values are 0, except HPT_SIZE and
-GUEST_HPT_SIZE, which reset to 8. Byte strobes are honoured. A write to STATUS answers
-OKAY and changes nothing.
+The registers sit in the cfg_clk domain, except STATUS and the bus error record,
+which the core domain holds and which read in the same way. Unlisted addresses read 0
+and answer SLVERR, and writes to them change nothing. Reset values are 0, except
+HPT_SIZE and GUEST_HPT_SIZE, which reset to 8. Byte strobes are honoured. A write to
+STATUS answers OKAY and changes nothing, except that a 1 in bit 3 with byte strobe 0
+clears BUS_ERROR. Rows marked 1.1 were added by ECO 1 in release 1.1 (section 6.1).
 
 =======  ===================  ======  ======================================================
 Offset   Name                 Access  Fields
 =======  ===================  ======  ======================================================
 0x00     CTRL                 RW      0 ENABLE, 1 GUEST, 2 FLUSH (write 1, reads 0),
                                       3 BIST (write 1, reads 0)
-0x04     STATUS               RO      0 BIST_RUNNING, 1 BIST_DONE, 2 BUSY, 25:16 BIST_FAIL
+0x04     STATUS               RO      0 BIST_RUNNING, 1 BIST_DONE, 2 BUSY, 25:16 BIST_FAIL,
+                                      3 BUS_ERROR (1.1, write 1 to clear)
 0x08     GUEST_PARTITION      RW      11:0 partition ID of the guest
 0x10     SEG_BASE_LO          RW      31:7 segment table base bits 31:7
 0x14     SEG_BASE_HI          RW      15:0 segment table base bits 47:32
@@ -347,6 +350,9 @@ Offset   Name                 Access  Fields
 0x40     HOST_BASE_LO         RW      31:3 host table base bits 31:3
 0x44     HOST_BASE_HI         RW      15:0 base bits 47:32
 0x48     HOST_SIZE            RW      5:0 log2 of the entry count, 0 to 36
+0x50     ERROR_ADDR_LO        RO      31:3 l2_araddr bits 31:3 of the recorded read,
+                                      1:0 RRESP of its first failing beat (1.1)
+0x54     ERROR_ADDR_HI        RO      15:0 l2_araddr bits 47:32 of the recorded read (1.1)
 =======  ===================  ======  ======================================================
 
 A size written outside its range is stored as the nearest end of the range, judged
@@ -360,6 +366,37 @@ ENABLE or GUEST acts on requests that reach the SLB after it, and a request in f
 may see the old or the new value. ENABLE gates walks only. With ENABLE at 0, a
 request that hits in the SLB and the caches is still translated, and one that needs
 a walk ends with the disabled fault.
+
+6.1 Bus error record
+--------------------
+
+Release 1.1 adds a record of the first bus error, built as ECO 1 on the final
+layout of release 1.0. STATUS.BUS_ERROR rises when any read that the block issued
+returns SLVERR or DECERR on any beat. Every read counts: segment-table groups,
+page-table groups and host-table entries, guest or native, and the reads of a walk
+that has gone stale, since the bus saw the error all the same. ERROR_ADDR_LO and
+ERROR_ADDR_HI hold the l2_araddr of the recorded read and the RRESP of the beat that
+was recorded (2 for SLVERR, 3 for DECERR).
+
+The record is taken when an error beat finds BUS_ERROR at 0, or arrives at the edge
+at which a clearing write takes effect. Otherwise it is held. A later error while
+BUS_ERROR is 1 changes neither address register, and after a clear they keep their
+values until the next error. Where an error and a clear meet, the error wins:
+BUS_ERROR stays 1 and the record is the new error's. Software that clears the bit
+and finds it set again therefore reads an error that came with or after its clear.
+
+The record is held in the core domain and loaded from the read port's registered
+beat, so a beat sampled at the l2\_ pins at a core edge reaches the record at the
+next one. A clearing write takes effect at the core edge one core cycle before the
+cfg_clk edge at which its cfg_bvalid rises. That is the edge at which the core
+domain samples a write's invalidation and BIST pulses. An error beat at either core edge of a cfg_clk period
+is therefore recorded, also in the cycles of a clearing write. The configuration
+reset clears the record, through its synchroniser in the core domain. The core reset
+does not, so software can read after a core reset what happened before it.
+
+Writes to ERROR_ADDR_LO and ERROR_ADDR_HI answer OKAY, change nothing and are not
+invalidations. The fault codes of section 7 and every other behaviour of release
+1.0 stay as they were.
 
 7. Fault codes
 ==============
@@ -564,10 +601,12 @@ Reset                          Effect
 rst_n alone                    lsu_req_ready, l2_arvalid and l2_rready are 0 while it is asserted.
                                The pipeline, the walk queue, the SLB, all cache valid bits and
                                BIST are cleared. Responses of requests in flight are lost.
-                               Registers keep their values. The L2 side is reset with it.
+                               Registers keep their values, the bus error record too.
+                               The L2 side is reset with it.
 cfg_rst_n alone                cfg_awready, cfg_wready and cfg_arready are 0 while it is asserted,
                                and a transfer in progress is dropped at both ends.
-                               Registers return to their reset values, and it is an invalidation.
+                               Registers return to their reset values, the bus error record
+                               is cleared, and it is an invalidation.
                                Requests in flight restart and end with the disabled fault, or
                                the partition fault when their partition is not 0.
 both                           everything above
@@ -623,6 +662,11 @@ pipeline instead of returning to the walk queue. For review rows LW-02 and LW-06
 whose directed tests failed, the set rule of section 8.2 holds a set until the
 woken replays have left the pipeline and while an ended walk of the set is in the
 merge check, and a guest walking its final page's host entry pins its group set.
+
+Release 1.1 adds the bus error record of section 6.1 as ECO 1, a functional change
+made on the final layout of release 1.0. It adds 49 registers (the record's 48 and
+the read port's register of RRESP bit 0), and the RTL of release 1.0 stays as it is,
+with the change kept as a patch.
 
 12. Test
 ========
