@@ -259,8 +259,12 @@ KIT_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# The floorplan and the bump feed points of an ECO are the base's.
+FLOORPLAN_DEF ?= $(F)/2_2_scan.def
+POWER_SOURCES ?= $(F)/power_sources.toml
+
 # $(call floorplan_check,PLACED_DEF,CHAIN_FILE)
-floorplan_check = $(PYTHON) scripts/check_floorplan.py --floorplan $(F)/2_2_scan.def --placed $(1) \
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(1) \
                   --lef $(KIT_LEFS) --chains $(2) --settings $(FLOW_SETTINGS)
 
 .PHONY: check-floorplan
@@ -327,9 +331,10 @@ CHAIN_FILE      = $(VIEWS_DIR)/$(DESIGN_TOP).scandef
 LAYOUT_SHELL   ?= $(PNR)
 export LAYOUT_SHELL
 
-.PHONY: checks check-floorplan-final check-clock-tree check-vt-share check-ir check-scan-shift \
+.PHONY: checks check-floorplan-final check-clock-tree check-vt-share check-ir check-ir-every-cycle \
+        check-scan-shift check-bist check-reset-x
+checks: check-floorplan-final check-clock-tree check-vt-share check-ir check-ir-every-cycle check-scan-shift \
         check-bist check-reset-x
-checks: check-floorplan-final check-clock-tree check-vt-share check-ir check-scan-shift check-bist check-reset-x
 
 check-floorplan-final:
 	$(call floorplan_check,$(FINAL_DEF),$(CHAIN_FILE))
@@ -366,9 +371,20 @@ $(CHECK_DIR)/workload/activity.vcd: $(FINAL_NETLIST)
 # from the scan shift simulation with random fill
 check-ir: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	$(PYTHON) scripts/check_ir.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
-	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(F)/power_sources.toml \
+	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(POWER_SOURCES) \
 	    --workload-vcd $(CHECK_DIR)/workload/activity.vcd --shift-vcd $(CHECK_DIR)/scan_shift/shift.vcd \
 	    --out $(CHECK_DIR)/ir
+
+# The same check with each group-cache macro read in every cycle, the plan's
+# assumption: the workload enables them 78% of the time (runs/ir-01.rst), so
+# each counts 4 / 0.78 mW.
+EVERY_CYCLE_MW = 5.13
+
+check-ir-every-cycle: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
+	$(PYTHON) scripts/check_ir.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(POWER_SOURCES) \
+	    --workload-vcd $(CHECK_DIR)/workload/activity.vcd --shift-vcd $(CHECK_DIR)/scan_shift/shift.vcd \
+	    --active-mw $(EVERY_CYCLE_MW) --out $(CHECK_DIR)/ir_every_cycle
 
 # ----------------------------------------------------------------------------
 # Hand-off views as their users read them: make views-check
@@ -393,7 +409,7 @@ views-check:
 
 check-view-lef: $(F)/6_views.done
 	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --netlist $(FINAL_NETLIST) \
-	    --layout $(FINAL_DEF) --sources $(F)/power_sources.toml
+	    --layout $(FINAL_DEF) --sources $(POWER_SOURCES)
 
 check-view-liberty: $(F)/6_views.done
 	$(PYTHON) scripts/check_views.py liberty --lib $(VIEW_LIBS) --netlist $(FINAL_NETLIST) \
@@ -420,7 +436,7 @@ port-figures: $(F)/6_views.done
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one fails, and the last line counts them.
-CI_STEPS = bench place flow-check equiv early check-floorplan selftest-quick
+CI_STEPS = bench eco-bench place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:
@@ -458,18 +474,25 @@ SIGNOFF_FLAGS ?=
 RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 
 .PHONY: signoff release model
-# From a clean checkout: views, the sign-off command, then the project's
-# checks, the checks of the views and the proof of the final netlist. All
-# run before it fails.
+# From a clean checkout: release 1.0's views, the sign-off command, then the
+# project's checks, the checks of the views and the proof of the final
+# netlist; then the same for ECO 1 on 1.0's final database. All run before
+# it fails.
 signoff:
 	$(MAKE) views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks views-check equiv STAGE=6_final || status=1; \
+	$(MAKE) eco-views || exit 1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k eco-checks eco-equiv || status=1; \
 	exit $$status
 
 release:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT) || status=1; \
+	exit $$status
 
 model:
 	sh model/check.sh model/runs.txt $(MODEL_DIR)
@@ -488,3 +511,94 @@ power-sources: $(F)/2_3_pdn.odb
 	   echo "# Generated by flow/pdn.tcl (build/flow/power_sources.toml); regenerate with"; \
 	   echo "# 'make power-sources' after a change of the outline or the bump pattern."; \
 	   echo; echo "[power]"; grep -v "^#" $(F)/power_sources.toml; } > signoff/diver_mmu_power.toml
+
+# ============================================================================
+# ECO 1: bus-error record on the final database of release 1.0
+# ============================================================================
+
+# The RTL and testbench changes are patches in eco/, applied to copies in the
+# build folder. Release 1.0 is rebuilt and signed off from rtl/ as before;
+# its final database in build/flow is the ECO's start.
+ECO_DIR       = build/eco1
+ECO_FLOW      = $(ECO_DIR)/flow
+ECO_VIEWS     = $(ECO_DIR)/views
+ECO_DESIGN    = eco/design.json
+ECO_CONFIG    = signoff/$(DESIGN_TOP)_eco1.toml
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_PATCHES   = eco/rtl.patch $(wildcard eco/tb.patch)
+BASE_FLOW     = build/flow
+
+ECO_LIBERTY   = $(foreach flavor,LVT RVT SLVT,$(foreach group,INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+                    SIMPLE_$(flavor)_SS_nldm_211120.lib.gz AO_$(flavor)_SS_nldm_211120.lib.gz \
+                    OA_$(flavor)_SS_nldm_211120.lib.gz SEQ_$(flavor)_SS_nldm_220123.lib, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: eco-sources eco-synth eco-patch eco-bench eco-checks eco-equiv
+
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)_eco1
+ECO_RELEASE_OUT ?= build/signoff/$(DESIGN_TOP)_eco1-release
+ECO_BENCH_OUT   ?= build/signoff/ci-eco1
+ECO_CHECK_DIR   ?= build/checks/eco1
+
+# 1.0's rules run in the ECO's folders with these settings. The floorplan and
+# the bump feed points are the base's.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
+           FINISH_FROM=eco1_6_repair CHECK_DIR=$(ECO_CHECK_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+           FLOORPLAN_DEF=$(BASE_FLOW)/2_2_scan.def POWER_SOURCES=$(BASE_FLOW)/power_sources.toml \
+           RTL_FILES="$(ECO_RTL_FILES)"
+
+# The ECO's stages are defined only for the main make call, not for the
+# calls that run 1.0's rules in the ECO's folder.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+
+eco-sources: $(ECO_DIR)/sources.done
+
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v)) $(ECO_PATCHES),)
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -R rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	    (cd $(ECO_DIR) && patch -p1 -s --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# The patched RTL goes through the synthesis script and settings of 1.0.
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The cones of the registers and outputs whose function differs between the
+# two synthesized netlists are copied into the base's final database.
+eco-patch: $(ECO_FLOW)/eco1_1_patch.odb
+
+$(ECO_FLOW)/eco1_patch.stamp: eco-synth $(BASE_FLOW)/1_synth.v FORCE
+	$(call stamp,$(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v eco/flow/patch_netlist.py,)
+$(ECO_FLOW)/eco1_patch_edits.tcl: $(ECO_FLOW)/eco1_patch.stamp
+	$(PYTHON) eco/flow/patch_netlist.py --base $(BASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+	    --liberty $(ECO_LIBERTY) --edits $@ --report $(ECO_FLOW)/eco1_patch_report.txt
+
+$(ECO_FLOW)/eco1_1_patch.stamp: $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/eco1_patch_edits.tcl FORCE
+	$(call stamp,$(BASE_FLOW)/6_final.odb $(ECO_FLOW)/eco1_patch_edits.tcl flow/setup.tcl eco/flow/patch.tcl,$(PNR_VERSION))
+$(ECO_FLOW)/eco1_1_patch.odb: $(ECO_FLOW)/eco1_1_patch.stamp
+	ECO_BASE_DIR=$(BASE_FLOW) ECO_EDITS=$(ECO_FLOW)/eco1_patch_edits.tcl FLOW_DIR=$(ECO_FLOW) \
+	    $(PNR) -log $(ECO_FLOW)/eco1_1_patch.log eco/flow/patch.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(ECO_FLOW)/eco1_1_patch.log; exit 1; }
+	@grep -h "^patch:" $(ECO_FLOW)/eco1_1_patch.log
+
+# Lock, design and bench of the ECO's configuration on the patched copies
+eco-bench: eco-sources
+	@mkdir -p $(dir $(ECO_BENCH_OUT))
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(ECO_BENCH_OUT)
+
+# The project's checks and the checks of the views on the ECO's final
+# database, and the proof of its final netlist against the patched RTL
+eco-checks: eco-views
+	$(ECO_MAKE) -k checks views-check
+
+eco-equiv: eco-views
+	$(ECO_MAKE) equiv STAGE=6_final
+
+-include eco/stages.mk
+
+endif
