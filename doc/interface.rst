@@ -388,14 +388,20 @@ free, a testbench must accept every outcome listed.
    * - Clearing write of STATUS against a bus error (1.1)
      - Counted at the edge at which the clear takes effect (section 6) and the
        edge at which the error reaches the record. An error one core cycle
-       before the clear is cleared with the bit. An error in the same cycle
-       wins: BUS_ERROR stays 1 and the record is the new error's. An error one
-       cycle after the clear sets the bit again and is recorded. No error beat
-       is lost.
+       before the clear is cleared with the bit, and the address registers
+       keep what they held after it, which is that error's read if the bit
+       was 0 before it. An error in the same cycle wins: BUS_ERROR stays 1
+       and the record is the new error's. An error one cycle after the clear
+       sets the bit again and is recorded. No error beat is lost. In test
+       mode a clearing write may or may not act.
    * - Bus error against a configuration reset (1.1)
      - The record is cleared while the reset acts in the core domain, and an
        error beat in that time is not recorded. Which of the beats within
-       four core cycles of the release of cfg_rst_n are recorded is free.
+       four core cycles of the fall or the release of cfg_rst_n are
+       recorded is free.
+   * - Bus error offered while rst_n is low (1.1)
+     - Outside the protocol, since the L2 side is reset with rst_n. Whether
+       such a beat is recorded is free.
 
 9. Resets
 =========

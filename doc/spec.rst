@@ -389,10 +389,13 @@ The record is held in the core domain and loaded from the read port's registered
 beat, so a beat sampled at the l2\_ pins at a core edge reaches the record at the
 next one. A clearing write takes effect at the core edge one core cycle before the
 cfg_clk edge at which its cfg_bvalid rises. That is the edge at which the core
-domain samples a write's invalidation and BIST pulses. An error beat at either core edge of a cfg_clk period
-is therefore recorded, also in the cycles of a clearing write. The configuration
-reset clears the record, through its synchroniser in the core domain. The core reset
-does not, so software can read after a core reset what happened before it.
+domain samples a write's invalidation and BIST pulses. An error beat at either core
+edge of a cfg_clk period is therefore recorded, also in the cycles of a clearing
+write. In test mode, where cfg_clk follows every core pulse, a clearing write may or
+may not act, as the timing of writes there is not specified (section 9). The
+configuration reset clears the record, through its synchroniser in the core domain.
+The core reset does not, so software can read after a core reset what happened
+before it.
 
 Writes to ERROR_ADDR_LO and ERROR_ADDR_HI answer OKAY, change nothing and are not
 invalidations. The fault codes of section 7 and every other behaviour of release
