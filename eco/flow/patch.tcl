@@ -51,11 +51,13 @@ proc eco_new_cell {master name} {
 }
 
 # Registers come from synthesis as plain flops and join the chains as scan
-# flops of the same size and flavor.
+# flops of the same size and flavor. Their names escape the brackets, as the
+# base's register names do, so that the DEF and the netlist read them as one
+# name and not as a bit of a bus.
 proc eco_new_register {master name} {
     set twin [scan_twin $master]
     if {$twin eq ""} { error "patch: no scan twin of $master" }
-    eco_new_cell $twin $name
+    eco_new_cell $twin [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
 proc eco_connect {inst pin net} {
