@@ -155,7 +155,10 @@ The block keeps to the AXI4 read rules, and adds the following:
   whole read fail (section 8, bus errors). From release 1.1 the first such
   beat is also recorded in the registers (section 6).
 - Two group reads with the same cache index (group number bits 7:0, native
-  or guest table) are never outstanding together.
+  or guest table) are never outstanding together, unless one of them is
+  stale. A read is stale when its l2_arvalid rose no later than the edge at
+  which an invalidation takes effect (section 8), even if its address
+  handshake comes later. A stale read installs nothing.
 - The block never writes memory and has no write channels.
 
 5. AXI4-Lite port
@@ -312,7 +315,8 @@ free, a testbench must accept every outcome listed.
        that walk ended within the pipeline's depth, is woken at once. Both
        requests are answered from the one fill (specification, section 8.2).
    * - Two misses on one set (different groups, same cache index)
-     - The two reads are never outstanding together. The second read waits
+     - The two reads are never outstanding together, unless the first is
+       stale (section 4.2). The second read waits
        for the last beat of the first and for the replays it woke. Which group
        is read first is free. Both requests are answered, and the set keeps
        the group filled last.
@@ -343,15 +347,17 @@ free, a testbench must accept every outcome listed.
        configuration reset)
      - As in section 9 of the specification. Every cache and SLB entry is
        cleared and every walk in flight is marked stale. A stale read takes
-       its remaining beats, installs nothing, and keeps its ID until its last
-       beat. Every request accepted before the invalidation took effect is
-       looked up again from stage 1 with the new settings once its entry has
-       no read outstanding. A response first sampled high after the edge at
-       which the write's cfg_bvalid is first high reflects the new settings.
-       One sampled no later than the edge at which the write's address and
-       data have both been accepted reflects the old. Between the two, either
-       is correct. For a configuration reset, the edge at which the reset acts
-       at the AXI4-Lite port takes the place of the cfg_bvalid edge.
+       its remaining beats, installs nothing, and keeps its ID until its
+       last beat. A new read of the same set or group may be outstanding
+       with it. Every request accepted before the invalidation took effect
+       is looked up again from stage 1 with the new settings once its entry
+       has no read outstanding. A response first sampled high after the edge
+       at which the write's cfg_bvalid is first high reflects the new
+       settings. One sampled no later than the edge at which the write's
+       address and data have both been accepted reflects the old. Between
+       the two, either is correct. For a configuration reset, the edge at
+       which the reset acts at the AXI4-Lite port takes the place of the
+       cfg_bvalid edge.
    * - Two invalidations during one walk
      - The walk stays stale and installs nothing, however many invalidations
        follow.

@@ -497,10 +497,12 @@ that the request has searched is never fetched again for it, and once both group
 are searched without a match the request ends with a page fault. A primary group
 that is cached with no match is therefore not refetched.
 
-A group walk issues its AR only when no other group walk in flight has the same cache
-index, only after the requests woken by the previous fill of that set have left the
+A group walk issues its AR only when no other group walk in flight that is not stale
+(section 9) has the same cache index, only after the requests woken by the previous fill of that set have left the
 pipeline from their replay, and only while no ended walk of that set is still in the
-merge check, since a miss that joins it there is woken at stage 6. A group walk also
+merge check, since a miss that joins it there is woken at stage 6. A read is stale
+when its walk was marked stale by the time its AR was issued, whenever the L2 side
+accepts it, and a stale read installs nothing, so it holds no set. A group walk also
 waits while a guest whose PTE hit in that set walks the host entry of its final
 page, until the guest's replay has left the pipeline. Two fills never mix in one set,
 a replay always reads its group once after the fill, and two guests whose groups and
@@ -515,7 +517,8 @@ three dependent reads (host entry of the group address, group, host entry of the
 final page), and five when its PTE is in the secondary group.
 
 Host walks follow the same rule on the host cache. A host walk issues its AR only
-when no other host walk in flight has the same host-cache index, only after the
+when no other host walk in flight that is not stale has the same host-cache index,
+only after the
 requests woken by the previous fill of that set have left the pipeline from their
 replay, and only while no ended host walk of that set is in the merge check. A
 replay woken by a host fill reads the group cache at stage 3 and the host cache at

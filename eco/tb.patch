@@ -69,8 +69,16 @@ diff -ruN a/tb/diver_mmu_cfg_master.sv b/tb/diver_mmu_cfg_master.sv
                bench.cfg_last_done  = cycle;
 diff -ruN a/tb/diver_mmu_l2_slave.sv b/tb/diver_mmu_l2_slave.sv
 --- a/tb/diver_mmu_l2_slave.sv	2026-12-21 02:30:10.364115227 +0000
-+++ b/tb/diver_mmu_l2_slave.sv	2026-12-21 02:45:19.238274231 +0000
-@@ -145,6 +145,7 @@
++++ b/tb/diver_mmu_l2_slave.sv	2026-12-21 04:27:21.971886243 +0000
+@@ -34,6 +34,7 @@
+     int         beats;
+     int         sent;
+     longint     issue_cycle;
++    longint     first_cycle;
+     longint     ready_cycle;
+     read_kind_t kind;
+     bit         indexed;
+@@ -145,9 +146,11 @@
                               int'($urandom_range(bench.l2_latency_max - bench.l2_latency_min)) : 0);
      reads[id].busy        = 1'b1;
      reads[id].address     = l2_araddr;
@@ -78,7 +86,20 @@ diff -ruN a/tb/diver_mmu_l2_slave.sv b/tb/diver_mmu_l2_slave.sv
      reads[id].beats       = int'(l2_arlen) + 1;
      reads[id].sent        = 0;
      reads[id].issue_cycle = cycle;
-@@ -198,7 +199,8 @@
++    reads[id].first_cycle = ar_first_cycle;
+     reads[id].ready_cycle = cycle + longint'(latency);
+     reads[id].kind        = kind;
+     reads[id].error_beat  = -1;
+@@ -185,7 +188,7 @@
+     if (bench.l2_check_sets && reads[id].indexed) begin
+       foreach (reads[other]) begin
+         if (other != id && reads[other].busy && reads[other].indexed &&
+-            reads[other].issue_cycle > bench.invalidated_cycle &&
++            reads[other].first_cycle > bench.invalidated_cycle &&
+             reads[other].kind == kind && reads[other].table_index[7:0] == reads[id].table_index[7:0]) begin
+           bench.fail($sformatf("%s read %012h (ID %0d) issued on cache set %02h while read %012h (ID %0d) is in flight",
+                                kind == READ_HOST ? "host" : "group", l2_araddr, id, reads[id].table_index[7:0],
+@@ -198,7 +201,8 @@
    function automatic int pick_read();
      int choices[$];
      foreach (reads[id]) begin
