@@ -54,9 +54,11 @@ for path in lef_files:
         elif macro and len(words) >= 4 and words[0] == "SIZE":
             sizes[macro] = (float(words[1]), float(words[3]))
 
+# The lists escape the brackets of register names, as the database does; the
+# reader does not.
 names = set()
 for path in cell_files:
-    names.update(line.strip() for line in open(path) if line.strip())
+    names.update(line.strip().replace("\\", "") for line in open(path) if line.strip())
 marker = layout.layer(pya.LayerInfo(1000, 0, "ECO"))
 logic  = layout.layer(pya.LayerInfo(1001, 0, "LOGIC"))
 blocks = layout.layer(pya.LayerInfo(1002, 0, "MACRO"))
@@ -69,14 +71,16 @@ for instance in top.each_inst():
     name = str(name)
     width, height = sizes[master]
     box = instance.dcplx_trans * pya.DBox(0, 0, width, height)
-    if name in names or name.replace("\\", "") in names:
+    if name.replace("\\", "") in names:
         top.shapes(marker).insert(box)
         marked += 1
     elif master in macros:
         top.shapes(blocks).insert(box)
     else:
         top.shapes(logic).insert(box)
-print("eco1_picture: %d cells marked" % marked)
+print("eco1_picture: %d of %d cells marked" % (marked, len(names)))
+if marked != len(names):
+    raise SystemExit("eco1_picture: %d cells of the lists are not in the layout" % (len(names) - marked))
 
 # ----------------------------------------------------------------------------
 # Picture
