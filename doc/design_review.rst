@@ -440,3 +440,84 @@ run that passed them.
        and after the set-rule change.
      - +test=walks, join sweeps.
      - passed, signoff-r6
+
+7. Release 1.1, ECO 1
+=====================
+
+The bus error record of release 1.1 (specification, section 6.1) was reviewed
+as a change to the signed-off block, by working cases through it against the
+design of release 1.0. The findings are listed below. The record is built as ECO 1 on
+the final layout of release 1.0, so each row names the ECO's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 28 16 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-01
+     - high
+     - A beat lasts one core_clk cycle. A record clocked on cfg_clk samples
+       every second core edge, so a DECERR beat between two cfg_clk edges is
+       overwritten by the next beat and never recorded. The read unit
+       registered only RRESP bit 1, so DECERR would read as SLVERR.
+     - The record is clocked on core_clk behind its group gate and loaded
+       from the registered beat with both RRESP bits. It is cleared only by
+       the configuration reset through its core-side synchroniser. The clear
+       is taken at the core edge of the other write pulses.
+     - +test=errors: an error beat at each core edge of a cfg_clk period,
+       SLVERR and DECERR, on segment, group and host reads.
+     - passed, signoff-r7
+   * - ECO-02
+     - medium
+     - Read A fails and is recorded. Software clears BUS_ERROR while read B
+       fails in the same cycle. Set wins, but the bit never went from 0 to
+       1, so the record keeps A and B is never seen.
+     - The record is also taken from an error in the cycle of a clearing
+       write. The interface notes give the outcome among the requests that
+       meet (Diver-MMU Ports, Registers and Timing, section 8).
+     - +test=errors: clear and error in the same cycle, and one cycle
+       apart either way.
+     - passed, signoff-r7
+
+The lesser points are listed below. All are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - ID
+     - Point and fix
+     - Covered by
+     - Status
+   * - ECO-L1
+     - The repair stage of 1.0 reads its routed database by name and lets
+       resized cells move. The ECO runs its own repair stage on its own
+       database, with every base cell locked.
+     - [frozen] placement, cells_moved goal of 0.
+     - passed, signoff-r7 (0 moved)
+   * - ECO-L2
+     - The new registers take one group's chains to about 705 against 693,
+       within 2%.
+     - Floorplan and scan check on the ECO's final layout; scan shift
+       simulation.
+     - passed, signoff-r7 with its checks (693 to 706)
+   * - ECO-L3
+     - A host-table read is 8-byte aligned, so ERROR_ADDR_LO holds address
+       bits 31:3.
+     - +test=errors, host-entry reads.
+     - passed, signoff-r7
+   * - ECO-L4
+     - The ECO's configuration lists its own unread inputs. l2_rresp[0] is
+       read after the change.
+     - Sign-off structure check of diver_mmu_eco1.
+     - passed, signoff-r7
+   * - ECO-L5
+     - The router moves neighbouring wires, so the goal on rerouted nets is a
+       ceiling on the measured count, not the count of changed nets.
+     - nets_rerouted goal of diver_mmu_eco1.
+     - passed, signoff-r7 (2,889 of at most 5,548)

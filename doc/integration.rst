@@ -437,3 +437,56 @@ The figures of this section and of sections 4, 5 and 5.1 come from the
 layout of sign-off run signoff-r5. A later layout gives them again through
 make views-check and make port-figures. No owner's acceptance is recorded
 here.
+
+9. Release 1.1
+==============
+
+Release 1.1 adds the bus error record (Diver-MMU Segment and Page
+Translation, section 6.1) as ECO 1 on the final layout of release 1.0. The
+pins, their order, the outline and every cell of release 1.0 keep their
+places, so the chip's floorplan, pin plan and power grid need no change. The
+changes seen by the chip are listed below.
+
+=============================  ==========================================================
+Item                           Change in release 1.1
+=============================  ==========================================================
+pins and abstract              none; the LEF of 1.1 holds the same pins, layers and
+                               obstructions
+l2_rresp[0]                    now read, by one new register behind its own input
+                               buffer, so the timing models of 1.1 give it arcs
+registers                      STATUS bit 3, ERROR_ADDR_LO (0x50) and ERROR_ADDR_HI
+                               (0x54), which now answer OKAY
+views                          make eco-views writes the views of 1.1 into
+                               build/eco1/views, with the same files as section 8.1
+port registers, l2\_           321 in func mode, against 320 in release 1.0
+scan chains                    the same 16 chains and pins, with the 49 new registers
+                               inserted beside neighbours of their groups: 693 to 706
+                               registers, 11,140 in all, in a new scan DEF
+=============================  ==========================================================
+
+The clock figures of sections 5 and 5.1 change as listed below, from make
+checks and make port-figures on the final layout of ECO 1 in sign-off run
+signoff-r7. The 49 new registers hang on six existing leaf buffers of the group
+gates' trees, and no tree cell was added, moved or resized.
+
+=========================================  ==================  ==================
+Figure, SS                                 Release 1.0         Release 1.1
+=========================================  ==================  ==================
+insertion, registers behind a group gate   215.8 to 225.6 ps   215.9 to 226.4 ps
+skew within core_clk                       59.3 ps             60.1 ps
+l2\_ port registers, mean arrival          203.0 ps            203.3 ps
+l2\_ port registers, latest late arrival   223.1 ps            225.7 ps
+lsu\_ port registers, mean arrival         203.8 ps            204.1 ps
+=========================================  ==================  ==================
+
+The port budgets of section 4 stand as they were, and they count from the
+same reference register at SS. One check of the handed-off views misses on
+the layout of 1.1. At TT and FF the handed-off constraints count the budgets
+from the SS reference register, and on the worst port path of 1.1, the
+output bist_fail[6] at TT, they read 8.4 ps more slack than the mode's own
+constraints (100.9 ps against 92.5 ps). The registers' arrivals differ by
+only 1.1 ps, and the rest is clock reconvergence pessimism removal, which the
+SS reference register, behind the same group gate as the bist_fail register,
+earns and the TT one does not. check-view-timing allows only the arrival
+difference, so it fails there. The SS constraints, which bind setup, agree
+exactly.

@@ -98,6 +98,10 @@ test_clk edges to load           about 2,380 (5.9 us)   2,773 (6.9 us)
 
 The load takes 694 shifts of group 0, the last at edge 4 x 693 + 1.
 
+In release 1.1, ECO 1 inserts each of its 49 registers into a chain of its
+group beside a neighbour, which takes the chains to 693 to 706 registers,
+1.84% apart (signoff-r7).
+
 Group membership is decided by placement. The core is cut from west to east
 into four regions of equal register count. The registers behind the divider
 gate stay together in group 2, which takes the region that holds most of them,
@@ -291,19 +295,20 @@ The drop check still takes every macro at 4 mW in shift, 50 mW of the
 
 The measured figures are listed below. The first two columns come from the
 checks of signoff-r5, with cell power from the workload and scan shift
-simulations of the final netlist. The last column is a run of the same check
-on the layout of commit d1f7c54 (at 438b8f1, runs/ir-01.rst) that takes each
-group-cache macro as accessed every cycle, and was not rerun on the current
-layout. The workload enables those macros 78% of the time, so this run counts
-each at 4 / 0.78 = 5.1 mW.
+simulations of the final netlist. The last column is the same check with each
+group-cache macro taken as accessed every cycle (make check-ir-every-cycle),
+on the final layout of release 1.0 in signoff-r7. The workload enables those
+macros 78% of the time (runs/ir-01.rst), so that check counts each at
+4 / 0.78 = 5.13 mW. On the final layout of release 1.1 in the same run the
+three columns read the same to within 0.1 mW.
 
 ============================  =====  ================  ================  ================
 Figure                        Limit  Hit-and-fill      Scan shift        Hit-and-fill,
                                                                          every cycle
 ============================  =====  ================  ================  ================
-block power at 1.25 times            74.0 mW           56.6 mW           85.5 mW
-drop on VDD                   3%     2.65%, 18.6 mV    2.19%, 15.3 mV    2.63%, 18.4 mV
-drop on VSS                   3%     2.20%, 15.4 mV    2.42%, 16.9 mV    2.50%, 17.5 mV
+block power at 1.25 times            74.0 mW           56.6 mW           86.7 mW
+drop on VDD                   3%     2.65%, 18.6 mV    2.19%, 15.3 mV    2.76%, 19.3 mV
+drop on VSS                   3%     2.20%, 15.4 mV    2.42%, 16.9 mV    2.53%, 17.7 mV
 ============================  =====  ================  ================  ================
 
 Sign-off runs signoff-r3 and signoff-r4 found 2.17% on VDD and 2.96%

@@ -38,3 +38,8 @@ ci-r5,71cd756,ci,,,,,,,.ci/run on a clean clone beside the release run: 6 of 7 s
 signoff-r6,93c190c,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout of the release commit in 37 min 48 s: SIGNOFF PASS 28 passed; same synthesized netlist and final DEF as signoff-r5; mutants 30/30 18/20 (runs/signoff-r6.rst)
 release-r6,93c190c,signoff --release,40.0,0,14.2,0,0,8432,make release on the build of signoff-r6 in 32 min 27 s: SIGNOFF PASS 29 passed as a release (runs/signoff-r6.rst)
 ci-r6,44fe817,ci,,,,,,,.ci/run on a clean clone with nothing else running: 7 of 7 steps pass in 749 s (mutants 30/30 18/20)
+eco1-dev1,9bf1732-dirty,signoff eco1,39.9,0,6.1,0,0,8538,first sign-off of ECO 1 on release 1.0's final database: SIGNOFF FAIL 25 passed; parasitics and power could not match the new registers' unescaped names; 34 slew misses of one copied inverter (runs/eco1-01.rst)
+eco1-dev2,85a0159,signoff eco1 --only,40.8,0,12.6,0,0,8538,after escaped register names and repair_design in the repair stage: parasitics electrical power ir frozen equiv rtl slack pass (runs/eco1-01.rst)
+signoff-r7,764d9fc,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout in 112 min 37 s with both configurations: release 1.0 SIGNOFF PASS 28 passed; same synthesized netlist and final DEF as signoff-r6 (runs/signoff-r7.rst)
+signoff-r7-eco1,764d9fc,signoff eco1,40.8,0,12.6,0,0,8538,same run: ECO 1 SIGNOFF PASS 29 passed; 1138 cells added 186 removed 0 moved 2889 nets rerouted; own checks pass but view_timing (runs/signoff-r7.rst)
+ci-r7,764d9fc,ci,,,,,,,.ci/run on a clean clone beside signoff-r7: 8 of 8 steps pass in 838 s

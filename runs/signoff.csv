@@ -14,3 +14,18 @@ diver_mmu,setup_slack_ns,0.040014
 diver_mmu,synth_cells,47111
 diver_mmu,timed_endpoints,58267
 diver_mmu,wire_length_um,566114
+diver_mmu_eco1,bench_hit_latency_cycles,9
+diver_mmu_eco1,bench_hit_throughput_pct,100
+diver_mmu_eco1,cell_area_um2,8538.43
+diver_mmu_eco1,core_area_um2,37682.9
+diver_mmu_eco1,die_area_um2,39413.4
+diver_mmu_eco1,excepted_endpoints,24
+diver_mmu_eco1,exceptions,8
+diver_mmu_eco1,hold_slack_ns,0.012645
+diver_mmu_eco1,max_delays_ns,3.75
+diver_mmu_eco1,period_ns,1.25
+diver_mmu_eco1,power_mw,45.6304
+diver_mmu_eco1,setup_slack_ns,0.040771
+diver_mmu_eco1,synth_cells,48405
+diver_mmu_eco1,timed_endpoints,58512
+diver_mmu_eco1,wire_length_um,582562
