@@ -592,9 +592,10 @@ eco-bench: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(ECO_BENCH_OUT)
 
 # The project's checks and the checks of the views on the ECO's final
-# database, and the proof of its final netlist against the patched RTL
+# database, each corner timed with its own handed-off constraints, and the
+# proof of its final netlist against the patched RTL
 eco-checks: eco-views
-	$(ECO_MAKE) -k checks views-check
+	VIEW_SDC_PER_CORNER=1 $(ECO_MAKE) -k checks views-check
 
 eco-equiv: eco-views
 	$(ECO_MAKE) equiv STAGE=6_final

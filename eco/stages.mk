@@ -62,9 +62,37 @@ $(ECO_FLOW)/eco1_6_repair_cells.txt: $(ECO_FLOW)/eco1_6_repair.odb ;
 # ----------------------------------------------------------------------------
 
 # 1.0's finish and views rules, run in the ECO's folders from the repair
-# stage's database.
+# stage's database, then the constraints of each corner.
 eco-views: $(ECO_FLOW)/eco1_6_repair.odb $(ECO_FLOW)/scan_chains.txt
 	$(ECO_MAKE) views
+	$(MAKE) --no-print-directory $(ECO_FLOW)/eco1_7_sdc.done
+
+# 1.0's views rule writes each mode's constraints at SS, so their port
+# budgets count from the register nearest the SS mean clock arrival. On the
+# layout of 1.1 that register shares a gated branch of the tree with the
+# register of output bist_fail[6], and at TT the constraints then read that
+# path 5.2 ps better than the mode's own constraints do (signoff-r7). The
+# release therefore also hands off the constraints of each mode at each
+# corner, DESIGN_TOP_MODE_SS.sdc, _TT and _FF, each written by 1.0's views
+# script in a session of its own with that corner alone loaded; the SS file
+# equals DESIGN_TOP_MODE.sdc.
+ECO_SDC_SESSIONS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
+
+$(ECO_FLOW)/eco1_7_sdc.stamp: FORCE
+	$(call stamp,$(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.spef flow/setup.tcl flow/views.tcl \
+	    $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION) $(ECO_SDC_SESSIONS))
+$(ECO_FLOW)/eco1_7_sdc.done: $(ECO_FLOW)/eco1_7_sdc.stamp
+	@for session in $(ECO_SDC_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session#*:}; \
+	    case $$corner in slow) tag=SS;; typical) tag=TT;; fast) tag=FF;; esac; \
+	    dir=$(ECO_FLOW)/eco1_7_sdc_$$corner; rm -rf $$dir; mkdir -p $$dir; \
+	    VIEW_KIND=sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$$dir FLOW_DIR=$(ECO_FLOW) \
+	        $(PNR) -log $(ECO_FLOW)/eco1_7_sdc_$${mode}_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(ECO_FLOW)/eco1_7_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    cp $$dir/$(DESIGN_TOP)_$$mode.sdc $(ECO_VIEWS)/$(DESIGN_TOP)_$${mode}_$$tag.sdc || exit 1; \
+	    echo "eco1_7_sdc: $(ECO_VIEWS)/$(DESIGN_TOP)_$${mode}_$$tag.sdc"; \
+	done
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Picture of the final layout with the ECO's cells marked

@@ -10,11 +10,14 @@ set corner_codes    {slow SS typical TT fast FF}
 
 # A model can't share the clock path between launch and capture, and takes
 # the ports' drivers and loads from its tables, so its slack differs from
-# the layout's by a few ps; 10 ps still shows a model of another corner. The
-# handed-off constraints are written at SS, so at the other corners their
-# budgets count from the register nearest the SS mean: they may then differ
-# from the mode's own by as much as that register's arrival differs from
-# the one nearest the corner's own mean.
+# the layout's by a few ps; 10 ps still shows a model of another corner.
+# Handed-off constraints written at SS count their budgets from the register
+# nearest the SS mean at every corner: at the other corners they may then
+# differ from the mode's own by as much as that register's arrival differs
+# from the one nearest the corner's own mean. With VIEW_SDC_PER_CORNER=1 the
+# views hold the constraints of each corner, TOP_MODE_SS.sdc, _TT and _FF,
+# and each corner reads its own file, whose register must then be the one
+# that the mode's own constraints find.
 set model_tolerance 10.0
 set sdc_tolerance   0.01
 
@@ -62,6 +65,19 @@ set corners         [setting VIEW_CORNERS {slow typical fast}]
 set macros          [setting VIEW_MACROS {fakeram_256x128 fakeram7_256x34 fakeram_256x64}]
 set model_tolerance [setting VIEW_MODEL_TOLERANCE $model_tolerance]
 set sdc_tolerance   [setting VIEW_SDC_TOLERANCE $sdc_tolerance]
+set sdc_per_corner  [setting VIEW_SDC_PER_CORNER 0]
+if {$sdc_per_corner ni {0 1}} {
+  verdict 0 - "VIEW_SDC_PER_CORNER is '$sdc_per_corner', not 0 or 1"
+}
+
+# The handed-off constraints that a mode reads at a corner
+proc handed_sdc {dir mode corner} {
+  global sdc_per_corner corner_codes
+  if {$sdc_per_corner} {
+    return [need_file $dir/${::top}_${mode}_[dict get $corner_codes $corner].sdc]
+  }
+  return [need_file $dir/${::top}_$mode.sdc]
+}
 
 # ============================================================================
 # Session helpers
@@ -207,7 +223,7 @@ proc session_sdc {mode corner out} {
   set dir     [need VIEW_DIR]
   set netlist [need_file $dir/$::top.v]
   set spef    [need_file $dir/$::top.spef]
-  set sdc     [need_file $dir/${::top}_$mode.sdc]
+  set sdc     [handed_sdc $dir $mode $corner]
 
   # Only timing commands, and no file named
   foreach command [sdc_commands $sdc] {
@@ -253,7 +269,7 @@ proc session_model {mode corner out layout} {
   set dir  [need VIEW_DIR]
   set code [dict get $corner_codes $corner]
   set lib  [need_file $dir/${::top}_${mode}_$code.lib]
-  set sdc  [need_file $dir/${::top}_$mode.sdc]
+  set sdc  [handed_sdc $dir $mode $corner]
   set reference [read_result $layout]
 
   read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
@@ -434,6 +450,10 @@ foreach mode $modes {
         continue
       }
       if {[dict get $sdc $key] ne [dict get $layout $key]} {
+        if {$sdc_per_corner} {
+          lappend failures "$mode $code: the handed-off SDC of $code counts $clock from [dict get $sdc $key],\
+                            the own constraints from [dict get $layout $key]"
+        }
         foreach side {early late} {
           set allowed [expr {max($allowed, abs([dict get $sdc ${side}_$clock] - [dict get $layout ${side}_$clock]))}]
         }

@@ -49,7 +49,7 @@ endef
 .PHONY: selftest selftest-quick selftest-floorplan selftest-vt selftest-clock selftest-ir \
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
-        selftest-view-chains selftest-view-timing selftest-view-outside
+        selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -177,6 +177,20 @@ selftest-view-timing: $(FINAL_NETLIST)
 	    VIEW_MODES=func VIEW_CORNERS=slow VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_DIR=$(VIEW_CASE) \
 	    VIEW_SDC_FUNC=constraints/diver_mmu_func.sdc VIEW_SDC_SHIFT=constraints/diver_mmu_shift.sdc \
 	    VIEW_OUT=$(SELFTEST_DIR)/view_timing/out $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl)
+
+# Views with the constraints of each corner (release 1.1): the TT file
+# replaced by the SS one, whose port budgets count from another register at
+# TT on the layout of 1.1. Run with FLOW_DIR and VIEWS_DIR of the ECO.
+selftest-view-timing-corners: $(FINAL_NETLIST)
+	@rm -rf $(VIEW_CASE)_corners && mkdir -p $(VIEW_CASE)_corners
+	@for file in $(VIEWS_DIR)/*; do ln -s $(abspath $(VIEWS_DIR))/$${file##*/} $(VIEW_CASE)_corners/; done
+	@rm $(VIEW_CASE)_corners/diver_mmu_func_TT.sdc
+	ln -s $(abspath $(VIEWS_DIR))/diver_mmu_func_SS.sdc $(VIEW_CASE)_corners/diver_mmu_func_TT.sdc
+	$(call expect_fail,view_timing_corners,"func TT: the handed-off SDC of TT counts core_clk from", \
+	    VIEW_SDC_PER_CORNER=1 VIEW_MODES=func VIEW_CORNERS=typical VIEW_DEF=$(FLOW_DIR)/6_final.def \
+	    VIEW_DIR=$(VIEW_CASE)_corners VIEW_SDC_FUNC=constraints/diver_mmu_func.sdc \
+	    VIEW_SDC_SHIFT=constraints/diver_mmu_shift.sdc VIEW_OUT=$(SELFTEST_DIR)/view_timing_corners/out \
+	    $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl)
 
 # The final views with func constraints that read a file of their own
 VIEW_OUTSIDE = $(SELFTEST_DIR)/view_outside/views
