@@ -457,7 +457,11 @@ l2_rresp[0]                    now read, by one new register behind its own inpu
 registers                      STATUS bit 3, ERROR_ADDR_LO (0x50) and ERROR_ADDR_HI
                                (0x54), which now answer OKAY
 views                          make eco-views writes the views of 1.1 into
-                               build/eco1/views, with the same files as section 8.1
+                               build/eco1/views: the files of section 8.1, and the
+                               constraints of each mode at each corner,
+                               diver_mmu_func_SS.sdc, _TT, _FF and
+                               diver_mmu_shift_SS.sdc, _TT, _FF (the SS files equal
+                               diver_mmu_func.sdc and diver_mmu_shift.sdc)
 port registers, l2\_           321 in func mode, against 320 in release 1.0
 scan chains                    the same 16 chains and pins, with the 49 new registers
                                inserted beside neighbours of their groups: 693 to 706
@@ -480,13 +484,46 @@ lsu\_ port registers, mean arrival         203.8 ps            204.1 ps
 =========================================  ==================  ==================
 
 The port budgets of section 4 stand as they were, and they count from the
-same reference register at SS. One check of the handed-off views misses on
-the layout of 1.1. At TT and FF the handed-off constraints count the budgets
-from the SS reference register, and on the worst port path of 1.1, the
-output bist_fail[6] at TT, they read 8.4 ps more slack than the mode's own
-constraints (100.9 ps against 92.5 ps). The registers' arrivals differ by
-only 1.1 ps, and the rest is clock reconvergence pessimism removal, which the
-SS reference register, behind the same group gate as the bist_fail register,
-earns and the TT one does not. check-view-timing allows only the arrival
-difference, so it fails there. The SS constraints, which bind setup, agree
-exactly.
+same reference register at SS. At TT and FF the chip reads the constraints
+of that corner. Each is written in a session of its own, with the one corner
+loaded, so its port delays count from the register nearest that corner's
+mean clock arrival, as the mode's own constraints do there.
+
+The constraints of one corner are needed on the layout of 1.1. In sign-off
+run signoff-r7, which handed off only the SS constraints, check-view-timing
+failed there: at TT the SS reference register,
+u_walk_queue.g_entry[16].u_entry.beat_count[0], shares the branch of group
+gate 1 with the register of output bist_fail[6] and earns clock
+reconvergence pessimism removal on that path that the TT reference,
+u_host_cache.clear_valid behind group gate 2, does not. The SS constraints
+then read the worst path at TT as 97.68 ps where the mode's own read
+92.50 ps, 5.2 ps optimistic, although the two registers' arrivals differ by
+only 1.1 ps. A chip that times 1.1 at TT or FF should use the constraints of
+that corner; the SS files alone are the views of release 1.0 and stay so.
+
+check-view-timing on the views of 1.1 in sign-off run signoff-r9 reads each
+corner's own constraints, and passed:
+
+=====  ======  ======  ===========  ===========  =========  =========
+Mode   Corner  Check   Own          Handed-off   Model      Layout
+                       constraints  SDC          at ports   at ports
+=====  ======  ======  ===========  ===========  =========  =========
+func   SS      setup   38.82 ps     38.82 ps     41.29 ps   38.82 ps
+func   SS      hold    46.17 ps     46.17 ps     47.66 ps   47.03 ps
+func   TT      setup   92.50 ps     92.50 ps     98.33 ps   92.50 ps
+func   TT      hold    26.68 ps     26.68 ps     27.07 ps   26.95 ps
+func   FF      setup   123.12 ps    123.12 ps    127.21 ps  123.12 ps
+func   FF      hold    12.74 ps     12.74 ps     12.74 ps   13.26 ps
+shift  SS      setup   346.65 ps    346.65 ps    348.86 ps  346.65 ps
+shift  SS      hold    46.17 ps     46.17 ps     48.65 ps   48.02 ps
+shift  TT      setup   686.28 ps    686.28 ps    688.19 ps  686.28 ps
+shift  TT      hold    26.36 ps     26.36 ps     26.48 ps   26.36 ps
+shift  FF      setup   879.88 ps    879.88 ps    881.85 ps  879.88 ps
+shift  FF      hold    12.74 ps     12.74 ps     12.44 ps   12.96 ps
+=====  ======  ======  ===========  ===========  =========  =========
+
+The handed-off constraints of each corner give the own constraints' slack
+exactly, and name the same reference registers. The models stand within
+5.8 ps of the layout at the ports (the check allows 10 ps). They are 5.8 ps
+optimistic for setup at TT, on the output bist_fail[6], and the chip must
+allow for that, as for the 2.5 ps of release 1.0 in section 8.2.

@@ -100,7 +100,7 @@ The load takes 694 shifts of group 0, the last at edge 4 x 693 + 1.
 
 In release 1.1, ECO 1 inserts each of its 49 registers into a chain of its
 group beside a neighbour, which takes the chains to 693 to 706 registers,
-1.84% apart (signoff-r7).
+1.88% apart (signoff-r7 and signoff-r9).
 
 Group membership is decided by placement. The core is cut from west to east
 into four regions of equal register count. The registers behind the divider

@@ -2,9 +2,9 @@
 .. bench-seed3.rst : random run seed 3 and the bench's set check
 .. ============================================================================
 
-==========================================
+============================================
 bench-seed3: Set Check After an Invalidation
-==========================================
+============================================
 
 1. Run
 ======

@@ -32,15 +32,15 @@ shift       FF      1,116.40 ps     0         14.55 ps
 Late clock arrival by the cell that drives the sinks, at the slow corner, is
 listed below. test_clk has the same figures, since it uses the same tree.
 
-==========================  =====  ===============  ========
-Sinks behind                Count  Arrival          Mean
-==========================  =====  ===============  ========
-group gates 0 to 3          10,798 214.0-230.8 ps   223 ps
-divider gate (cfg_clk)      296    224.2-229.0 ps   227 ps
-clock port (test control)   3      213.9-217.7 ps   216 ps
-macro branch                10     168.3-184.0 ps   177 ps
-every sink                  11,107 168.3-230.8 ps   spread 62.4 ps
-==========================  =====  ===============  ========
+==========================  ======  ===============  ==============
+Sinks behind                Count   Arrival          Mean
+==========================  ======  ===============  ==============
+group gates 0 to 3          10,798  214.0-230.8 ps   223 ps
+divider gate (cfg_clk)      296     224.2-229.0 ps   227 ps
+clock port (test control)   3       213.9-217.7 ps   216 ps
+macro branch                10      168.3-184.0 ps   177 ps
+every sink                  11,107  168.3-230.8 ps   spread 62.4 ps
+==========================  ======  ===============  ==============
 
 At the fast corner every sink lies between 105.7 and 145.5 ps (spread 39.8
 ps). The other figures of the run are listed below.

@@ -46,7 +46,7 @@ placement                        1,137 cells in free sites, 0.93 um from their
 clock                            49 registers on 6 leaf buffers, 12.9 um from
                                  them at most; no tree cell changed
 scan                             chains of 693 to 694 registers before, 693 to
-                                 706 after (1.84% apart)
+                                 706 after (1.88% apart)
 routing                          2,533 nets with changed pins, 2,704 routed
                                  again, 0 DRC, 0 antenna, supply grid, M8 and
                                  M9 unchanged
