@@ -47,7 +47,7 @@ The findings of the first review are listed below.
      - Requests woken by a segment walk replay from stage 1 (specification,
        section 8.2).
      - +test=walks, SLB miss then group-cache hit. Murphi pipeline model.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-02
      - high
      - Two groups share a set and their beats interleave on the R channel,
@@ -57,7 +57,7 @@ The findings of the first review are listed below.
        R beats are never held (section 8.2).
      - +test=walks, with the L2 model interleaving IDs. Murphi pipeline
        model.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-03
      - high
      - A PTE in a cached secondary group, behind a primary set holding
@@ -66,7 +66,7 @@ The findings of the first review are listed below.
      - A primary miss steers the next read slot to the secondary set. A
        primary hit takes 7 cycles and a secondary hit 9 (section 8.1).
      - +test=latency, primary and secondary hits, native and guest.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-04
      - high
      - A walk that ends in a segment, host or bus fault wakes no follower,
@@ -75,7 +75,7 @@ The findings of the first review are listed below.
        error installs nothing, and its requests end with the bus fault
        (section 8.2).
      - +test=faults, faults with followers, SLVERR and DECERR on each beat.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-05
      - medium
      - Requests that miss the SLB just before an install reach the merge
@@ -84,7 +84,7 @@ The findings of the first review are listed below.
        a match there is woken at once (section 8.2).
      - +test=walks, burst to one missing segment, with an assertion that the
        SLB never holds one segment twice.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-06
      - high
      - Seventeen misses to uncached groups fill 16 entries, and the
@@ -94,7 +94,7 @@ The findings of the first review are listed below.
      - +test=queue, all 64 tags in flight. The same run at 8 and 24
        entries in builds of their own (make bench-range), because the bench
        sets no parameter.
-     - passed at 18 entries, signoff-r6; at 8 and 24, runs/bench-range.rst
+     - passed at 18 entries, signoff-r9; at 8 and 24, runs/bench-range.rst
    * - DR-07
      - high
      - Valid bits kept in the tag macro cannot be cleared in one cycle. The
@@ -104,7 +104,7 @@ The findings of the first review are listed below.
        and 4.2).
      - +test=resets, access in the first cycle after each reset.
        +test=config, flush in mid-traffic. Four-state reset simulation.
-     - passed, signoff-r6 with its reset check
+     - passed, signoff-r9 with its reset check
    * - DR-08
      - high
      - A table base rewritten during a walk lets the old group install under
@@ -116,7 +116,7 @@ The findings of the first review are listed below.
        generation.
      - +test=config and +test=resets, each in mid-walk. Murphi message
        model.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-09
      - high
      - A core reset alone drops l2_arvalid before its handshake and frees IDs
@@ -125,7 +125,7 @@ The findings of the first review are listed below.
        (sections 5.3 and 10.1, and Diver-MMU Integration Notes, section 3).
      - +test=resets, core reset with reads outstanding and the L2 model
        reset with it, then an access in the first cycle after.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-10
      - medium
      - The macros cover 12,313 um2, not 11,060, and the scan swap adds about
@@ -136,7 +136,7 @@ The findings of the first review are listed below.
        sections 5 and 9.3).
      - Floorplan check in CI, utilization at the first floorplan within
        53% plus or minus 1.
-     - passed, 53.2%, signoff-r6 and CI
+     - passed, 53.2%, signoff-r9 and CI
    * - DR-11
      - high
      - With the divider gate outside the group gates, the configuration
@@ -147,7 +147,7 @@ The findings of the first review are listed below.
        352 ps against 350 and 420 (Physical Design, sections 3 and 4.1).
      - Shift simulation through all 16 chains on the final netlist.
        Insertion figures from sign-off timing.
-     - passed, signoff-r6 with its checks
+     - passed, signoff-r9 with its checks
    * - DR-12
      - high
      - About 50 mW at 1.25 times lies under the macro row, 2.8 W/mm2, and a
@@ -157,7 +157,7 @@ The findings of the first review are listed below.
        denser over the row from the first grid (Physical Design, section 8).
      - Drop analysis at 1.25 times both workloads. Sign-off drop check with
        the bumps as sources.
-     - passed, signoff-r6 with its checks
+     - passed, signoff-r9 with its checks
    * - DR-13
      - high
      - With scan_en held by case analysis in both modes, its transition and
@@ -167,7 +167,7 @@ The findings of the first review are listed below.
        test_clk (Physical Design, section 2).
      - Sign-off early check. Sign-off timing in func and shift, at SS
        and FF.
-     - passed, signoff-r6
+     - passed, signoff-r9
 
 3. Second review
 ================
@@ -193,7 +193,7 @@ change to the specification or to the physical design.
      - Each walk queue entry has a stale mark, set by every invalidation and
        kept until the entry is free (section 9).
      - +test=config, two writes during one walk. Murphi message model.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-15
      - high
      - Two unmapped pages whose groups share sets evict each other's groups
@@ -203,7 +203,7 @@ change to the specification or to the physical design.
        with a page fault (section 8.2).
      - +test=walks, two unmapped pages on crossed sets. Murphi pipeline
        model.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-16
      - high
      - Requests of two segments whose entries share a segment-table group
@@ -212,7 +212,7 @@ change to the specification or to the physical design.
      - The merge key is the whole segment identity, so only requests of one
        segment merge (sections 8.2 and 8.4).
      - +test=walks, two segments in one group, one mapped and one not.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-17
      - high
      - Sign-off case analysis holds the clock-gate enables at 1. An ASAP7
@@ -223,7 +223,7 @@ change to the specification or to the physical design.
        constant (Physical Design, section 2).
      - Sign-off timing in func and shift, at SS and FF. Sign-off early
        check. Shift simulation through all 16 chains.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - DR-18
      - high
      - Requests restarted after a table change keep the VSID and group
@@ -233,7 +233,7 @@ change to the specification or to the physical design.
        from stage 1, with its walk records cleared (section 9).
      - +test=config, invalidation with requests at every stage. Murphi
        pipeline model.
-     - passed, signoff-r6
+     - passed, signoff-r9
 
 4. Lesser points
 ================
@@ -254,13 +254,13 @@ The lesser points of the first review are listed below. All are low.
      - A start drops lsu_req_ready and waits for an empty pipeline and walk
        queue (section 10.2).
      - +test=bist
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - L-02
      - A core reset alone stops cfg_clk through the divider's register.
      - That register is reset only while both resets are asserted
        (section 10.1).
      - +test=resets, AXI4-Lite accesses during and after a core reset.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - L-03
      - The AXI4 read ID width follows WALK_ENTRIES and moves the east pin
        count.
@@ -271,20 +271,20 @@ The lesser points of the first review are listed below. All are low.
      - The bist\_ pins leave about 200 ps inside the block.
      - Their registers stand at the pins (Physical Design, section 9.2).
      - Sign-off timing, func mode port budgets.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - L-05
      - A guest group address is walked in the host table without looking in
        the host cache.
      - The walker looks the address up in the host cache first
        (section 8.2).
      - +test=guest
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - L-06
      - A guest whose PTE is in the secondary group needs five dependent
        reads, not three.
      - The entry count is set with five reads in view (section 8.2).
      - +test=guest
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - L-07
      - Insertion and drop figures mean nothing until the clock wire estimate
        and the M8 and M9 resistance are set.
@@ -319,7 +319,7 @@ reviewed in the same way.
        left stage 6 (section 8.2).
      - Murphi pipeline model, run pipeline_window_cycles. +test=walks,
        burst to one missing segment.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - LW-02
      - high
      - Two guests whose final pages share a host-cache set can evict each
@@ -334,7 +334,7 @@ reviewed in the same way.
      - +test=guest, two guests whose groups share a group-cache set and
        whose final pages share a host-cache set. The L2 model's check, in
        every run, that no two fills of one set are outstanding.
-     - passed, signoff-r6 (section 6)
+     - passed, signoff-r9 (section 6)
    * - LW-03
      - high
      - A request whose secondary slot went to the last beat of a fill came
@@ -345,7 +345,7 @@ reviewed in the same way.
        slot waits in the pipeline, so the request never comes back with a
        part-read record (section 8.2).
      - +test=walks, merges at 24 read latencies, seeds 1 to 200.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - LW-04
      - high
      - The divider's toggle waited for a cfg_clk edge that only the toggle
@@ -354,14 +354,14 @@ reviewed in the same way.
        (section 10.1).
      - Four-state reset check on the final netlist. Sign-off gate
        simulation from random and all-ones starts.
-     - passed, signoff-r6 with its reset check
+     - passed, signoff-r9 with its reset check
    * - LW-05
      - medium
      - Random scan data read and wrote the macros during shift, which put
        the shift workload's drop at 3.0% on an early layout.
      - The macros are idle while scan_en is 1 (section 12).
      - Drop check at 1.25 times the shift workload.
-     - passed, signoff-r6 with its checks
+     - passed, signoff-r9 with its checks
    * - LW-06
      - high
      - A request woken by an ended walk's merge window finds its set being
@@ -375,7 +375,7 @@ reviewed in the same way.
      - Murphi runs messages_window_read_rule and pipeline_window_read_rule.
        +test=walks, sweep of a later walk C on the same set against the
        merge window at L2 latencies 0 to 3 and beat gaps 0 to 2.
-     - passed, signoff-r6 (section 6)
+     - passed, signoff-r9 (section 6)
    * - LW-07
      - medium
      - A miss that joins a walk in the cycle the walk ends is not woken, and
@@ -384,7 +384,7 @@ reviewed in the same way.
      - Murphi run pipeline_join_wake. +test=walks, group and segment
        sweeps of a miss accepted from 20 cycles before to 9 after the last
        beat of the walk.
-     - passed, signoff-r6 (section 6)
+     - passed, signoff-r9 (section 6)
    * - LW-08
      - high
      - A secondary read that lost its slot to a fill beat sent the request
@@ -400,7 +400,7 @@ reviewed in the same way.
        pipeline model, pass count with the old rule as a bad input
        (pipeline_steer_return) and the steer queue check
        (pipeline_steer_queue).
-     - passed, signoff-r6 (section 6)
+     - passed, signoff-r9 (section 6)
 
 6. Changes after the RTL freeze
 ===============================
@@ -424,7 +424,7 @@ run that passed them.
        request.
      - Bound of 48 x WALK_ENTRIES cycles in every bench run; Murphi
        pipeline_steer_return and pipeline_steer_queue.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - LW-02, LW-06
      - Set rule of the walk queue. A woken replay holds its set until it
        leaves the pipeline, an ended walk in the merge check holds its set,
@@ -434,12 +434,12 @@ run that passed them.
        LW-02 (two guests evicting each other for ever, already in the
        frozen RTL) failed.
      - +test=walks and +test=guest, the sweeps named in the rows above.
-     - passed, signoff-r6
+     - passed, signoff-r9
    * - LW-07
      - No change. The directed test passed on the RTL of commit 4eab5c1
        and after the set-rule change.
      - +test=walks, join sweeps.
-     - passed, signoff-r6
+     - passed, signoff-r9
 
 7. Release 1.1, ECO 1
 =====================
@@ -471,7 +471,7 @@ the final layout of release 1.0, so each row names the ECO's runs.
        is taken at the core edge of the other write pulses.
      - +test=errors: an error beat at each core edge of a cfg_clk period,
        SLVERR and DECERR, on segment, group and host reads.
-     - passed, signoff-r7
+     - passed, signoff-r9
    * - ECO-02
      - medium
      - Read A fails and is recorded. Software clears BUS_ERROR while read B
@@ -482,7 +482,7 @@ the final layout of release 1.0, so each row names the ECO's runs.
        meet (Diver-MMU Ports, Registers and Timing, section 8).
      - +test=errors: clear and error in the same cycle, and one cycle
        apart either way.
-     - passed, signoff-r7
+     - passed, signoff-r9
 
 The lesser points are listed below. All are low.
 
@@ -499,25 +499,25 @@ The lesser points are listed below. All are low.
        resized cells move. The ECO runs its own repair stage on its own
        database, with every base cell locked.
      - [frozen] placement, cells_moved goal of 0.
-     - passed, signoff-r7 (0 moved)
+     - passed, signoff-r9 (0 moved)
    * - ECO-L2
      - The new registers take one group's chains to about 705 against 693,
        within 2%.
      - Floorplan and scan check on the ECO's final layout; scan shift
        simulation.
-     - passed, signoff-r7 with its checks (693 to 706)
+     - passed, signoff-r9 with its checks (693 to 706)
    * - ECO-L3
      - A host-table read is 8-byte aligned, so ERROR_ADDR_LO holds address
        bits 31:3.
      - +test=errors, host-entry reads.
-     - passed, signoff-r7
+     - passed, signoff-r9
    * - ECO-L4
      - The ECO's configuration lists its own unread inputs. l2_rresp[0] is
        read after the change.
      - Sign-off structure check of diver_mmu_eco1.
-     - passed, signoff-r7
+     - passed, signoff-r9
    * - ECO-L5
      - The router moves neighbouring wires, so the goal on rerouted nets is a
        ceiling on the measured count, not the count of changed nets.
      - nets_rerouted goal of diver_mmu_eco1.
-     - passed, signoff-r7 (2,889 of at most 5,548)
+     - passed, signoff-r9 (2,889 of at most 5,548)
