@@ -43,3 +43,9 @@ eco1-dev2,85a0159,signoff eco1 --only,40.8,0,12.6,0,0,8538,after escaped registe
 signoff-r7,764d9fc,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout in 112 min 37 s with both configurations: release 1.0 SIGNOFF PASS 28 passed; same synthesized netlist and final DEF as signoff-r6 (runs/signoff-r7.rst)
 signoff-r7-eco1,764d9fc,signoff eco1,40.8,0,12.6,0,0,8538,same run: ECO 1 SIGNOFF PASS 29 passed; 1138 cells added 186 removed 0 moved 2889 nets rerouted; own checks pass but view_timing (runs/signoff-r7.rst)
 ci-r7,764d9fc,ci,,,,,,,.ci/run on a clean clone beside signoff-r7: 8 of 8 steps pass in 838 s
+signoff-r8,f35cc96,signoff,,,,,,,make signoff on a clean clone; stopped by hand in release 1.0's sign-off (drc step) once the constraints of each corner were written; no result recorded; superseded by signoff-r9
+views-01,f35cc96-dirty,views eco1,,,,,,,ECO stages and views of 1.1 on signoff-r8's 1.0 flow with the constraints of each corner: check-view-timing PASS within 0.00 ps; selftest-view-timing-corners fails as it should; 1.0's check still 1.32 ps (runs/signoff-r9.rst)
+signoff-r9,dd8f1aa,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checkout in 96 min 58 s with both configurations: release 1.0 SIGNOFF PASS 28 passed; every own check passes on both (runs/signoff-r9.rst)
+signoff-r9-eco1,dd8f1aa,signoff eco1,40.8,0,12.6,0,0,8538,same run: ECO 1 SIGNOFF PASS 29 passed; 1138 cells added 186 removed 0 moved 2889 nets rerouted; view_timing passes with each corner's constraints
+ci-r9,dd8f1aa,ci,,,,,,,.ci/run on a clean clone beside signoff-r9: 8 of 8 steps pass in 648 s
+release-r9,dd8f1aa,release,,,,,,,make release on signoff-r9's build in 70 min 29 s: diver_mmu SIGNOFF PASS 29 passed; diver_mmu_eco1 SIGNOFF PASS 30 passed; record checks pass against runs/signoff.csv
