@@ -156,11 +156,24 @@ should::
     u_walk_queue.g_entry[16].u_entry.beat_count[0]$_DFFE_PP_/CLK, the own constraints
     from u_host_cache.clear_valid$_DFF_P_/CLK
 
-4. Unchecked
+4. Tables after the release run
+===============================
+
+After make release, on the same build, make path-classes timed both final
+databases with the sign-off command's parasitics of each corner, and make
+port-figures gave the clock arrival at the lsu\_ and l2\_ port registers.
+All 36 rows of the worst-path table of runs/signoff-r7.rst, section 3 (setup
+and hold, 1.0 and 1.1), came out the same to 0.1 ps, and the port figures
+of 1.1 in doc/integration.rst, section 9 (l2\_ mean 203.3 ps, latest late
+225.7 ps, lsu\_ mean 204.1 ps at SS) and of 1.0 (203.0, 223.1 and 203.8 ps)
+the same. A first port-figures call for 1.1 was made without the ECO's
+settings and rebuilt build/eco1/flow by 1.0's rules; make eco-views then
+rebuilt the ECO's final database from its unchanged repair stage (the
+patched netlist's checksum as in section 1) before the figures of 1.1 were
+taken. All sign-off and release results above came before that call.
+
+5. Unchecked
 ============
 
-make path-classes and make port-figures were not run on this build; their
-tables in runs/signoff-r7.rst and doc/integration.rst come from signoff-r7,
-whose synthesized netlists and sign-off figures this run repeated. The
-memory macros have a typical timing view only. The drop figures are static.
-No interface owner's acceptance of the views of 1.1 is recorded.
+The memory macros have a typical timing view only. The drop figures are
+static. No interface owner's acceptance of the views of 1.1 is recorded.
