@@ -49,3 +49,4 @@ signoff-r9,dd8f1aa,signoff,40.0,0,14.2,0,0,8432,make signoff from a clean checko
 signoff-r9-eco1,dd8f1aa,signoff eco1,40.8,0,12.6,0,0,8538,same run: ECO 1 SIGNOFF PASS 29 passed; 1138 cells added 186 removed 0 moved 2889 nets rerouted; view_timing passes with each corner's constraints
 ci-r9,dd8f1aa,ci,,,,,,,.ci/run on a clean clone beside signoff-r9: 8 of 8 steps pass in 648 s
 release-r9,dd8f1aa,release,,,,,,,make release on signoff-r9's build in 70 min 29 s: diver_mmu SIGNOFF PASS 29 passed; diver_mmu_eco1 SIGNOFF PASS 30 passed; record checks pass against runs/signoff.csv
+ci-r10,c8dba5d,ci,,,,,,,.ci/run on a clean clone of the release's last record commit with nothing else running: 8 of 8 steps pass in 464 s
