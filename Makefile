@@ -69,52 +69,61 @@ $(F)/1_synth.v: $(F)/1_synth.stamp
 	@grep -h "FLOW-040" $(F)/1_synth.log
 
 # One place-and-route session a stage: $(call pnr,SCRIPT,LOG)
-pnr = $(PNR) -log $(F)/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(F)/$(2).log; exit 1; }
+pnr = $(PNR) -log $(F)/$(2).log $(1) > /dev/null 2>&1 || { tail -30 $(F)/$(2).log; exit 1; }
+
+# Stage scripts; the 900 MHz grade gives some of its own.
+FLOORPLAN_TCL    ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+PDN_TCL          ?= flow/pdn.tcl
+PLACE_TCL        ?= flow/place.tcl
+CTS_TCL          ?= flow/cts.tcl
+ROUTE_TCL        ?= flow/route.tcl
+REPAIR_TCL       ?= flow/eco.tcl
 
 $(F)/2_1_floorplan.stamp: $(F)/1_synth.v FORCE
-	$(call stamp,$(F)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/1_synth.v flow/setup.tcl $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS) $(FLOW_SDC),$(PNR_VERSION))
 $(F)/2_1_floorplan.odb: $(F)/2_1_floorplan.stamp
-	$(call pnr,floorplan,2_1_floorplan)
+	$(call pnr,$(FLOORPLAN_TCL),2_1_floorplan)
 
 $(F)/2_2_scan.stamp: $(F)/2_1_floorplan.odb FORCE
 	$(call stamp,$(F)/2_1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl,$(PNR_VERSION))
 $(F)/2_2_scan.odb: $(F)/2_2_scan.stamp
-	$(call pnr,scan_swap,2_2_scan)
+	$(call pnr,flow/scan_swap.tcl,2_2_scan)
 
 $(F)/2_3_pdn.stamp: $(F)/2_2_scan.odb FORCE
-	$(call stamp,$(F)/2_2_scan.odb flow/setup.tcl flow/pdn.tcl,$(PNR_VERSION))
+	$(call stamp,$(F)/2_2_scan.odb flow/setup.tcl $(PDN_TCL),$(PNR_VERSION))
 $(F)/2_3_pdn.odb: $(F)/2_3_pdn.stamp
-	$(call pnr,pdn,2_3_pdn)
+	$(call pnr,$(PDN_TCL),2_3_pdn)
 
 $(F)/3_place.stamp: $(F)/2_3_pdn.odb FORCE
-	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl flow/place.tcl $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl $(PLACE_TCL) $(FLOW_SDC),$(PNR_VERSION))
 $(F)/3_place.odb: $(F)/3_place.stamp
-	$(call pnr,place,3_place)
+	$(call pnr,$(PLACE_TCL),3_place)
 
 $(F)/4_cts.stamp: $(F)/3_place.odb FORCE
-	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl flow/cts.tcl $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS))
+	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS))
 $(F)/4_cts.odb: $(F)/4_cts.stamp
-	$(call pnr,cts,4_cts)
+	$(call pnr,$(CTS_TCL),4_cts)
 
 $(F)/5_route.stamp: $(F)/4_cts.odb FORCE
-	$(call stamp,$(F)/4_cts.odb flow/setup.tcl flow/clock.tcl flow/route.tcl $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/4_cts.odb flow/setup.tcl flow/clock.tcl $(ROUTE_TCL) $(FLOW_SDC),$(PNR_VERSION))
 $(F)/5_route.odb: $(F)/5_route.stamp
-	$(call pnr,route,5_route)
+	$(call pnr,$(ROUTE_TCL),5_route)
 
 # Extraction runs in a session of its own, since it drops the router's
 # patches from the database it reads.
 $(F)/5_route.spef: $(F)/5_route.odb flow/extract.tcl
-	EXTRACT_STAGE=5_route $(call pnr,extract,5_route_extract)
+	EXTRACT_STAGE=5_route $(call pnr,flow/extract.tcl,5_route_extract)
 
 $(F)/6_eco.stamp: $(F)/5_route.odb $(F)/5_route.spef FORCE
-	$(call stamp,$(F)/5_route.odb flow/setup.tcl flow/clock.tcl flow/eco.tcl $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/5_route.odb flow/setup.tcl flow/clock.tcl $(REPAIR_TCL) $(FLOW_SDC),$(PNR_VERSION))
 $(F)/6_eco.odb: $(F)/6_eco.stamp
-	$(call pnr,eco,6_eco)
+	$(call pnr,$(REPAIR_TCL),6_eco)
 
 $(F)/6_final.stamp: $(F)/$(FINISH_FROM).odb FORCE
 	$(call stamp,$(F)/$(FINISH_FROM).odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC),$(PNR_VERSION) $(VIEWS_DIR))
 $(F)/6_final.odb: $(F)/6_final.stamp
-	$(call pnr,finish,6_final)
+	$(call pnr,flow/finish.tcl,6_final)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -124,7 +133,7 @@ $(F)/6_final.odb: $(F)/6_final.stamp
 # timing model, one for each mode and corner that the chip times, and each
 # mode's constraints come from a session of their own, with one corner
 # loaded; KLayout merges the GDS.
-view = VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(call pnr,views,6_views_$(1)_$(2)_$(3))
+view = VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(call pnr,flow/views.tcl,6_views_$(1)_$(2)_$(3))
 
 $(F)/6_views.stamp: $(F)/6_final.odb FORCE
 	$(call stamp,$(F)/6_final.odb flow/setup.tcl flow/views.tcl flow/merge_gds.py $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION) $(VIEWS_DIR))
@@ -206,7 +215,7 @@ clean-flow:
 # make equiv proves the placed netlist; make equiv STAGE=6_final proves
 # the final netlist of the views.
 $(F)/%.v: $(F)/%.odb flow/netlist.tcl
-	NETLIST_STAGE=$* $(call pnr,netlist,$*_netlist)
+	NETLIST_STAGE=$* $(call pnr,flow/netlist.tcl,$*_netlist)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(F)/6_final.odb ;
 
@@ -259,13 +268,16 @@ KIT_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The floorplan and the bump feed points of an ECO are the base's.
+# The floorplan and the bump feed points of an ECO are the base's. The 900 MHz
+# grade's utilization is the figure that its fixed outline gives.
+FLOORPLAN_UTILIZATION ?=
 FLOORPLAN_DEF ?= $(F)/2_2_scan.def
 POWER_SOURCES ?= $(F)/power_sources.toml
 
 # $(call floorplan_check,PLACED_DEF,CHAIN_FILE)
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(1) \
-                  --lef $(KIT_LEFS) --chains $(2) --settings $(FLOW_SETTINGS)
+                  --lef $(KIT_LEFS) --chains $(2) --settings $(FLOW_SETTINGS) \
+                  $(if $(FLOORPLAN_UTILIZATION),--utilisation $$(cat $(FLOORPLAN_UTILIZATION)))
 
 .PHONY: check-floorplan
 check-floorplan: $(F)/3_place.odb
@@ -365,26 +377,30 @@ check-scan-shift: $(CHECK_DIR)/scan_shift/shift.vcd
 	@grep -q "^PASS " $(CHECK_DIR)/scan_shift/verdict.txt
 
 $(CHECK_DIR)/workload/activity.vcd: $(FINAL_NETLIST)
-	sh scripts/workload_vcd.sh $(@D) $(FINAL_NETLIST) $@
+	sh scripts/workload_vcd.sh $(@D) $(FINAL_NETLIST) $@ $(WORKLOAD_OPTIONS)
 
 # Hit-and-fill from the testbench's workload on the final netlist, shift
-# from the scan shift simulation with random fill
+# from the scan shift simulation with random fill. The 900 MHz grade gives
+# its own macro figures and workload period.
+IR_OPTIONS       ?=
+WORKLOAD_OPTIONS ?=
+
 check-ir: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	$(PYTHON) scripts/check_ir.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
 	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(POWER_SOURCES) \
 	    --workload-vcd $(CHECK_DIR)/workload/activity.vcd --shift-vcd $(CHECK_DIR)/scan_shift/shift.vcd \
-	    --out $(CHECK_DIR)/ir
+	    $(IR_OPTIONS) --out $(CHECK_DIR)/ir
 
 # The same check with each group-cache macro read in every cycle, the plan's
 # assumption: the workload enables them 78% of the time (runs/ir-01.rst), so
 # each counts 4 / 0.78 mW.
-EVERY_CYCLE_MW = 5.13
+EVERY_CYCLE_MW ?= 5.13
 
 check-ir-every-cycle: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	$(PYTHON) scripts/check_ir.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
 	    --sdc-func $(FUNC_SDC) --sdc-shift $(SHIFT_SDC) --sources $(POWER_SOURCES) \
 	    --workload-vcd $(CHECK_DIR)/workload/activity.vcd --shift-vcd $(CHECK_DIR)/scan_shift/shift.vcd \
-	    --active-mw $(EVERY_CYCLE_MW) --out $(CHECK_DIR)/ir_every_cycle
+	    $(IR_OPTIONS) --active-mw $(EVERY_CYCLE_MW) --out $(CHECK_DIR)/ir_every_cycle
 
 # ----------------------------------------------------------------------------
 # Hand-off views as their users read them: make views-check
@@ -407,9 +423,12 @@ views-check:
 	for check in $(VIEW_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# The 900 MHz grade's abstract must equal release 1.1's.
+VIEW_LEF_REFERENCE ?=
+
 check-view-lef: $(F)/6_views.done
 	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --netlist $(FINAL_NETLIST) \
-	    --layout $(FINAL_DEF) --sources $(POWER_SOURCES)
+	    --layout $(FINAL_DEF) --sources $(POWER_SOURCES) $(if $(VIEW_LEF_REFERENCE),--reference $(VIEW_LEF_REFERENCE))
 
 check-view-liberty: $(F)/6_views.done
 	$(PYTHON) scripts/check_views.py liberty --lib $(VIEW_LIBS) --netlist $(FINAL_NETLIST) \
@@ -436,7 +455,7 @@ port-figures: $(F)/6_views.done
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one fails, and the last line counts them.
-CI_STEPS = bench eco-bench place flow-check equiv early check-floorplan selftest-quick
+CI_STEPS = bench eco-bench f900-design place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:
@@ -476,8 +495,9 @@ RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 .PHONY: signoff release model
 # From a clean checkout: release 1.0's views, the sign-off command, then the
 # project's checks, the checks of the views and the proof of the final
-# netlist; then the same for ECO 1 on 1.0's final database. All run before
-# it fails.
+# netlist; then the same for ECO 1 on 1.0's final database; then the
+# released databases against their recorded sums; then the 900 MHz grade
+# from its synthesis. All run before it fails.
 signoff:
 	$(MAKE) views
 	@status=0; \
@@ -486,13 +506,21 @@ signoff:
 	$(MAKE) eco-views || exit 1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k eco-checks eco-equiv || status=1; \
+	$(MAKE) check-sums || status=1; \
+	$(MAKE) f900-signoff || status=1; \
 	exit $$status
 
 release:
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT) || status=1; \
+	$(MAKE) f900-release || status=1; \
 	exit $$status
+
+# 1.0's and 1.1's databases against the sums recorded at their release
+.PHONY: check-sums
+check-sums:
+	$(PYTHON) scripts/check_sums.py --sums runs/release_sums.txt
 
 model:
 	sh model/check.sh model/runs.txt $(MODEL_DIR)
@@ -602,4 +630,14 @@ eco-equiv: eco-views
 
 -include eco/stages.mk
 
+endif
+
+# ============================================================================
+# Release 1.2: the 900 MHz grade
+# ============================================================================
+
+F900_FLOW = build/f900/flow
+
+ifneq ($(FLOW_DIR),$(F900_FLOW))
+-include f900/stages.mk
 endif

@@ -700,3 +700,93 @@ each edge that clocks their group.
 While scan_en is 1, every macro's multiplexer selects the BIST side with its chip
 enable low, so random scan data never reads or writes a macro. In scan shift each
 macro is therefore idle.
+
+13. The 900 MHz grade
+=====================
+
+Release 1.2 is the 900 MHz grade of release 1.1. Its RTL is release 1.1's, so every
+port behaves as in release 1.1, cycle for cycle, and only the clocks and the port
+budgets below differ. The grade is synthesized and laid out again at the faster
+clock in release 1.1's outline (242.082 x 162.810 um), with the same pins, macro
+places, M9 straps and bumps, so its abstract equals release 1.1's and it takes the
+same slot in the chip.
+
+13.1 Clocks
+-----------
+
+The clocks of the grade are listed below. The divider and the test clock work as in
+section 2 of the interface notes (Diver-MMU Ports, Registers and Timing).
+
+============  =====  =========  ==============================================
+Clock         Mode   Period     Source
+============  =====  =========  ==============================================
+core_clk      func   1.111 ns   clk
+cfg_clk       func   2.222 ns   core_clk divided by two, synchronous
+test_clk      shift  2.5 ns     clk
+============  =====  =========  ==============================================
+
+Setup uncertainty stays 35 ps and hold uncertainty 10 ps, with the same 5% OCV
+derate at SS, 0.63 V, 100 C, and hold also at FF.
+
+13.2 Port budgets
+-----------------
+
+The blocks beside Diver-MMU run on the same faster clock, so each interface keeps
+the share of its clock period that it has in release 1.1, rounded up to 10 ps. The
+AXI4 read port keeps its 120 ps over the load-store port instead, because that
+margin is wire to the L2 interface, which is no shorter in the same slot. Its share
+alone would give 610 ps. The budgets are derived below.
+
+==========  ========  ====================  ===============  ==========
+Pins        Clock     Release 1.1           Share of period  Grade
+==========  ========  ====================  ===============  ==========
+lsu\_       core_clk  560 of 1,250 ps       44.8%            500 ps
+l2\_        core_clk  680 of 1,250 ps       lsu\_ + 120 ps   620 ps
+cfg\_       cfg_clk   1,250 of 2,500 ps     50.0%            1,120 ps
+bist\_      core_clk  1,000 of 1,250 ps     80.0%            890 ps
+every pin   test_clk  1,000 of 2,500 ps     unchanged        1,000 ps
+resets      core_clk  bound of 1,250 ps     one period       1,111 ps
+==========  ========  ====================  ===============  ==========
+
+Each budget is the input delay and the output delay of the port, counted from the
+clock arrival at the port registers, as in release 1.0.
+
+13.3 Clock insertion and skew
+-----------------------------
+
+Insertion delay stays at most 350 ps in every mode (420 ps through the divider) and
+skew within 80 ps. These figures match the trees of the load-store unit and the L2
+interface, so they stay absolute rather than scaling with the period. The tree keeps
+release 1.0's structure: four group gates, the divider gate and a branch of its own
+to the ten macro clock pins.
+
+13.4 Static drop
+----------------
+
+Static drop is held within 3% per rail at 1.25 times the power of two workloads, as
+for release 1.0, and the grade aims at 2.9% at most. Macro power rises with the
+clock, so the check of the grade takes the 800 MHz figures scaled by 900/800.
+
+===========================================  ===========  ===========
+Setting                                      1.0 and 1.1  Grade
+===========================================  ===========  ===========
+macro accessed every cycle                   4 mW         4.5 mW
+idle macro                                   0.4 mW       0.45 mW
+each macro in scan shift                     4 mW         4.5 mW
+group-cache macro, every-cycle variant       5.13 mW      5.77 mW
+hit-and-fill workload period                 1.25 ns      1.111 ns
+scan shift period                            2.5 ns       2.5 ns
+===========================================  ===========  ===========
+
+The every-cycle variant reads each group-cache macro in every cycle. The workload
+enables them 78% of the time, so each counts 4.5 / 0.78 mW.
+
+13.5 Utilization
+----------------
+
+The outline is fixed, so the utilization at the first floorplan is what the grade's
+cells give in it, not a target. Synthesis at 1.111 ns gives 48,281 cells. With every
+flop counted as its scan flop they take 7,816 um2, which with the macros' 12,313 um2
+fills 53.4% of the 37,683 um2 core, against 52.9% for release 1.0. The grade's
+floorplan check holds the first floorplan to this figure within 1%, and global
+routing shows whether the layout routes at it.

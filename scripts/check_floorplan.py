@@ -104,7 +104,7 @@ def row_boxes(design):
 # Utilisation at the first floorplan
 # -----------------------------------------------------------------------------
 
-def check_utilisation(report, design, masters):
+def check_utilisation(report, design, masters, target=UTILISATION):
     cells  = 0.0
     macros = []
     scan   = 0
@@ -124,8 +124,8 @@ def check_utilisation(report, design, masters):
     utilisation = 100.0 * (cells + sum(area_of(box) for box in macros)) / area_of(core)
     figure = (f"{utilisation:.2f}% ({cells:.0f} um2 cells, {sum(area_of(b) for b in macros):.0f} um2 macros, "
               f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um)")
-    report.check("utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOL, figure,
-                 f"outside {UTILISATION:g} +/- {UTILISATION_TOL:g}%")
+    report.check("utilisation", abs(utilisation - target) <= UTILISATION_TOL, figure,
+                 f"outside {target:g} +/- {UTILISATION_TOL:g}%")
     report.check("scan_swapped", scan > 0, f"{scan} scan flops at the first floorplan",
                  "the first floorplan holds no scan flop")
 
@@ -622,6 +622,8 @@ def main():
     parser.add_argument("--north-gap", type=float, default=5.0, help="largest gap from a macro to the north edge")
     parser.add_argument("--halo",      type=float, default=1.0, help="smallest keep-out around a macro in um")
     parser.add_argument("--pin-edge",  type=float, default=1.0, help="largest distance of a pin from its edge")
+    parser.add_argument("--utilisation", type=float, default=UTILISATION,
+                        help="utilisation at the first floorplan in percent; a fixed outline's own figure")
     parser.add_argument("--nonscan",   type=int,   default=4,   help="most non-scan flops (test control)")
     args = parser.parse_args()
 
@@ -631,7 +633,7 @@ def main():
         first     = read_def(args.floorplan, want_nets=False)
         placed    = read_def(args.placed)
         chains    = read_chains(args.chains)
-        check_utilisation(report, first, masters)
+        check_utilisation(report, first, masters, args.utilisation)
         check_outline(report, placed, masters)
         check_macros(report, placed, masters, args.channel[0], args.channel[1], args.north_gap, args.halo)
         check_pins(report, placed, args.pin_edge)

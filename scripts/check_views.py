@@ -334,6 +334,32 @@ def check_lef(args):
                  f"each pad on a pin of its rail; {points - off} of {points} feed points on their rail's pins",
                  "; ".join(problems[:4]))
 
+    # Another release's abstract that this one must match in its slot
+    if args.reference:
+        try:
+            base = read_abstract(args.reference)
+        except ReadError as error:
+            fail(report.name, error)
+        differences = []
+        if (abstract.width, abstract.height) != (base.width, base.height):
+            differences.append(f"size {abstract.width:.3f} x {abstract.height:.3f} against "
+                               f"{base.width:.3f} x {base.height:.3f} um")
+        for name in sorted(set(base.pins) - set(abstract.pins)):
+            differences.append(f"{name} missing")
+        for name in sorted(set(abstract.pins) - set(base.pins)):
+            differences.append(f"{name} added")
+        for name in sorted(set(abstract.pins) & set(base.pins)):
+            pin, other = abstract.pins[name], base.pins[name]
+            if (pin.direction, pin.use) != (other.direction, other.use):
+                differences.append(f"{name} is {pin.direction} {pin.use}, was {other.direction} {other.use}")
+            elif sorted(pin.shapes) != sorted(other.shapes):
+                moved = sorted(set(pin.shapes) - set(other.shapes))
+                layer, box = moved[0] if moved else pin.shapes[0]
+                differences.append(f"{name} moved ({layer} {' '.join(f'{value:.3f}' for value in box)})")
+        report.check("reference", not differences,
+                     f"outline, {len(base.pins)} pin names, directions, layers and places equal to {args.reference}",
+                     f"{len(differences)} differences from {args.reference}, first " + "; ".join(differences[:3]))
+
     report.verdict(f"{len(signal)} pins on their sides, {len(used)} layers covered, "
                    f"{len(rails)} bumps on their rails' {SUPPLY_LAYER} pins")
 
@@ -730,6 +756,7 @@ def main():
     lef.add_argument("--netlist", required=True, help="final netlist, for the ports")
     lef.add_argument("--layout",  required=True, help="final DEF, for the outline and the layers in use")
     lef.add_argument("--sources", required=True, help="bump feed points of the supply (TOML)")
+    lef.add_argument("--reference", help="abstract of an earlier release that takes the same slot")
 
     liberty = views.add_parser("liberty", help="Liberty timing models")
     liberty.add_argument("--lib",        required=True, nargs="+", help="TOP_MODE_CORNER.lib files")

@@ -15,14 +15,15 @@ netlist=$2
 vcd=$3
 shift 3
 need_file "$netlist"
-need_file "$ROOT/design.json"
+design=$ROOT/${DESIGN_JSON:-design.json}
+need_file "$design"
 need_file "$ROOT/tests/workload_vcd.sv"
 need_simulator
 mkdir -p "$out"
 
-# Bench files from design.json, the macro models among them
+# Bench files from the design file, the macro models among them
 bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-        "$ROOT/design.json") || fail - "design.json has no bench files"
+        "$design") || fail - "$design has no bench files"
 list=$out/files.f
 : > "$list"
 prepare_cells "$out/cells" "$list"

@@ -49,7 +49,8 @@ endef
 .PHONY: selftest selftest-quick selftest-floorplan selftest-vt selftest-clock selftest-ir \
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
-        selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside
+        selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside \
+        selftest-view-lef-reference selftest-sums
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -149,6 +150,32 @@ selftest-view-lef:
 	$(call expect_fail,view_lef,"side lsu_" "side l2_" "covered only M3" "VDD on M8" "first scan_en", \
 	    $(PYTHON) scripts/check_views.py lef --lef $(CASES)/views/bad_abstract.lef --netlist $(CASES)/views/tiny.v \
 	    --layout $(CASES)/views/tiny.def --sources $(CASES)/views/tiny_sources.toml)
+
+# Release 1.1's abstract with the clock pin moved, held to the original
+REFERENCE_LEF ?= $(VIEWS_DIR)/diver_mmu.lef
+POWER_SOURCES ?= $(FLOW_DIR)/power_sources.toml
+
+selftest-view-lef-reference: $(FINAL_NETLIST)
+	@mkdir -p $(SELFTEST_DIR)/view_lef_reference
+	sed -f $(CASES)/views/moved_pin.sed $(REFERENCE_LEF) > $(SELFTEST_DIR)/view_lef_reference/moved_pin.lef
+	$(call expect_fail,view_lef_reference,"clk moved", \
+	    $(PYTHON) scripts/check_views.py lef --lef $(SELFTEST_DIR)/view_lef_reference/moved_pin.lef \
+	    --netlist $(FINAL_NETLIST) --layout $(FLOW_DIR)/6_final.def --sources $(POWER_SOURCES) \
+	    --reference $(REFERENCE_LEF))
+
+# The recorded sums against a copy of the released files with one final DEF
+# changed in one line
+SUMS_CASE = $(SELFTEST_DIR)/sums
+
+selftest-sums:
+	@rm -rf $(SUMS_CASE) && mkdir -p $(SUMS_CASE)
+	@for path in $$(awk '!/^#/ && NF == 3 { print $$3 }' runs/release_sums.txt); do \
+	    mkdir -p $(SUMS_CASE)/$$(dirname $$path) && ln -s $(abspath .)/$$path $(SUMS_CASE)/$$path || exit 1; \
+	done
+	@rm $(SUMS_CASE)/build/eco1/flow/6_final.def
+	sed '1s/$$/ /' build/eco1/flow/6_final.def > $(SUMS_CASE)/build/eco1/flow/6_final.def
+	$(call expect_fail,sums,"build/eco1/flow/6_final.def differs", \
+	    $(PYTHON) scripts/check_sums.py --sums runs/release_sums.txt --root $(SUMS_CASE))
 
 selftest-view-liberty:
 	$(call expect_fail,view_liberty,"missing func FF" "directions differ" "lsu_a lacks hold_rising" \
