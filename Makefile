@@ -525,6 +525,12 @@ check-sums:
 model:
 	sh model/check.sh model/runs.txt $(MODEL_DIR)
 
+# The walk queue entry against its surviving mutants 105 and 107, by
+# property-directed reachability, with a lost restart as the bad input
+.PHONY: mutant-miters
+mutant-miters:
+	bash scripts/mutant_miters.sh build/formal
+
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off: make power-sources
 # ----------------------------------------------------------------------------

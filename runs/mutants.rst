@@ -122,14 +122,26 @@ same cycle in which both designs write ended_fault, and cleared when the entry's
 token leaves stage 6. STATE_FOLLOW is entered only at such an exit, so the extra writes
 fall while ended_visible is 0 and are overwritten before it is set again.
 
-Both arguments were also proved. A miter of the entry and its mutated copy compared
-every output of the entry in every cycle (ended_fault only where match_ended is 1,
-as the walk queue reads it), from a start of zeros with reset in the first cycle.
-Property-directed reachability (SymbiYosys with ABC's pdr) proved both miters in a
-few seconds, and the same miter failed on mutant 0 of full-r4
-('(state == STATE_READ) & woken' stuck at 0 in restart) within six cycles. The
-sign-off command proved neither equivalent. The miters were run outside the project
-and are not kept in it.
+Both arguments were also proved. A miter of the entry and its mutated copy
+(tests/formal/walk_entry_miter.sv) compares every output of the entry in every
+cycle, ended_fault only where match_ended is set, as the walk queue reads it, from
+a start of zeros with reset in the first cycle and every input free. Each mutated
+copy is written from rtl/diver_mmu_walk_entry.sv by a sed script in tests/formal,
+and mutant 107's copy changes the condition only where ended_fault_next is
+written, as the sign-off command's mutant does. ``make mutant-miters``
+(scripts/mutant_miters.sh, outside CI) runs property-directed reachability
+(SymbiYosys with ABC's pdr) on each, and also on a copy with the term
+'(state == STATE_READ) & woken' stuck at 0 in restart, as mutant 0 of full-r4
+was, which must fail. Its lines on the RTL of release 1.1 (run miters-01)::
+
+    ok   mutant_105: proved, DONE (PASS, rc=0)
+    ok   mutant_107: proved, DONE (PASS, rc=0)
+    ok   mutant_stale_restart: bad input caught, failed assertion
+         walk_entry_miter._witness_.check_479 at walk_entry_miter.sv:217.13-217.53 step 5
+    PASS mutant_miters survivors 105 and 107 change no read output; the bad input fails
+
+The entry's RTL is the same in releases 1.0, 1.1 and the 900 MHz grade. The
+sign-off command proved neither equivalent.
 
 2.4 Stale bit of a waiting secondary read
 -----------------------------------------
@@ -149,5 +161,5 @@ writes a flush one cycle later in each of 40 trials
 ==============
 
 Mutants 105 and 107 stay survivors of the sign-off command, which proves neither,
-although the arguments and miters above show that they change no output. The
-miters were run outside the project and are not kept in it.
+although the arguments and the miters of ``make mutant-miters`` above show that
+they change no output that the walk queue reads.
