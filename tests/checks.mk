@@ -50,7 +50,7 @@ endef
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
         selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside \
-        selftest-view-lef-reference selftest-sums
+        selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -150,6 +150,14 @@ selftest-view-lef:
 	$(call expect_fail,view_lef,"side lsu_" "side l2_" "covered only M3" "VDD on M8" "first scan_en", \
 	    $(PYTHON) scripts/check_views.py lef --lef $(CASES)/views/bad_abstract.lef --netlist $(CASES)/views/tiny.v \
 	    --layout $(CASES)/views/tiny.def --sources $(CASES)/views/tiny_sources.toml)
+
+# A placed layout held to a utilization at the first floorplan that is not
+# its own, as the 900 MHz grade's figure is given
+selftest-floorplan-utilisation:
+	$(call expect_fail,floorplan_utilisation,"utilisation: outside 56", \
+	    $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_2_scan.def \
+	    --placed $(FLOW_DIR)/3_place.def --lef $(KIT_LEFS) --chains $(FLOW_DIR)/scan_chains.txt \
+	    --settings $(wildcard flow/*.tcl f900/flow/*.tcl) --utilisation 56)
 
 # Release 1.1's abstract with the clock pin moved, held to the original
 REFERENCE_LEF ?= $(VIEWS_DIR)/diver_mmu.lef
