@@ -600,7 +600,7 @@ $(ECO_DIR)/sources.done: $(ECO_DIR)/sources.stamp
 
 # The patched RTL goes through the synthesis script and settings of 1.0.
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) FINISH_FROM=eco1_6_repair RTL_FILES="$(ECO_RTL_FILES)"
 
 # The cones of the registers and outputs whose function differs between the
 # two synthesized netlists are copied into the base's final database.
@@ -643,6 +643,19 @@ endif
 # ============================================================================
 
 F900_FLOW = build/f900/flow
+
+# 1.0's rules in the ECO's or the grade's folder without their settings
+# would rebuild 1.0 there, so such a call stops.
+ifeq ($(FLOW_DIR),$(F900_FLOW))
+ifneq ($(FLOORPLAN_TCL),f900/flow/floorplan.tcl)
+$(error $(F900_FLOW) holds the 900 MHz grade: use its make f900- targets)
+endif
+endif
+ifeq ($(FLOW_DIR),$(ECO_FLOW))
+ifneq ($(FINISH_FROM),eco1_6_repair)
+$(error $(ECO_FLOW) holds ECO 1: use its make eco- targets)
+endif
+endif
 
 ifneq ($(FLOW_DIR),$(F900_FLOW))
 -include f900/stages.mk

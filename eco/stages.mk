@@ -94,6 +94,15 @@ $(ECO_FLOW)/eco1_7_sdc.done: $(ECO_FLOW)/eco1_7_sdc.stamp
 	done
 	@touch $@
 
+# Clock arrival at the port registers and the worst path of each class,
+# on the ECO's final database with sign-off's parasitics
+.PHONY: eco-port-figures eco-path-classes
+eco-port-figures: eco-views
+	$(ECO_MAKE) port-figures
+
+eco-path-classes: eco-views
+	$(ECO_MAKE) path-classes SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
 # ----------------------------------------------------------------------------
 # Picture of the final layout with the ECO's cells marked
 # ----------------------------------------------------------------------------

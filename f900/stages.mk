@@ -41,7 +41,8 @@ F900_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(F900_FLOW) VIEWS_DIR=$(F900_
             VIEW_LEF_REFERENCE=$(ECO_VIEWS)/$(DESIGN_TOP).lef
 
 .PHONY: f900-sources f900-synth f900-flow f900-place f900-route f900-views f900-signoff f900-release \
-        f900-budget f900-checks f900-equiv f900-bench f900-design f900-early f900-places f900-power-sources f900-picture
+        f900-budget f900-checks f900-equiv f900-bench f900-design f900-early f900-places f900-power-sources f900-picture \
+        f900-port-figures f900-path-classes
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -167,6 +168,14 @@ f900-signoff: f900-views
 	$(SIGNOFF) run $(F900_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(F900_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k f900-checks f900-equiv || status=1; \
 	exit $$status
+
+# Clock arrival at the port registers and the worst path of each class,
+# on the grade's final database with sign-off's parasitics
+f900-port-figures: f900-views
+	$(F900_MAKE) port-figures
+
+f900-path-classes: f900-views
+	$(F900_MAKE) path-classes
 
 f900-release:
 	$(SIGNOFF) run $(F900_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(F900_RELEASE_OUT)
