@@ -521,3 +521,104 @@ The lesser points are listed below. All are low.
        ceiling on the measured count, not the count of changed nets.
      - nets_rerouted goal of diver_mmu_eco1.
      - passed, signoff-r9 (2,889 of at most 5,548)
+
+8. Release 1.2, the 900 MHz grade
+=================================
+
+The 900 MHz grade of release 1.2 (specification, section 13) was reviewed against
+the requirements, its limits and the design of release 1.1, with its budgets
+recomputed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 28 16 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - G900-01
+     - high
+     - The setup budget left out the divider class, cfg_clk to core_clk in
+       one core period, which falls from +72.4 ps to -66.5 ps and becomes the
+       worst (u_config.guest_hpt_base[8] to u_pipeline.stage4_key_host[32]).
+       It also named lsu\_ and l2\_ as the worst ports, where bist_start and
+       bist_fail[6] are.
+     - Each class is listed. Release 1.1's final database is timed with the
+       grade's constraints before synthesis, and the failing endpoints of
+       each class are counted.
+     - make f900-budget (runs/f900-01.rst); worst path by class of the grade
+       beside 1.1's (runs/signoff-r10.rst).
+     - passed, f900-budget-01 and signoff-r10
+   * - G900-02
+     - high
+     - The grade's constraints, grid and feed points would be edits of files
+       that 1.0 and 1.1 rebuild from, and a grade patch on the ECO's copy
+       would change 1.1's netlist. 1.1's final DEF had no recorded sum.
+     - The grade has its own constraints, grid script, feed-point file,
+       design file, RTL copy and build folder. The sums of 1.0's netlist and
+       final DEF and of 1.1's netlist, final DEF and GDS are recorded, and
+       make signoff compares them.
+     - make check-sums in make signoff (runs/release_sums.txt), seen to fail
+       on a changed DEF (selftest-sums).
+     - passed, signoff-r10 (5 of 5 sums equal)
+   * - G900-03
+     - medium
+     - Scaled from total power, the drop on 1.0's grid is 3.02 to 3.07% in
+       hit-and-fill and 3.13 to 3.18% in the every-cycle variant, over the
+       limit.
+     - M9, bumps and feed points stay as in 1.1. M8 below the macro row is
+       as dense as over it, where 1.1's grid let the drop build up along the
+       east edge; M8 carries no signals, and global routing shows no loss of
+       track. Aim 2.9%.
+     - IR at 1.25 times both workloads and the every-cycle variant, with 4.5
+       and 0.45 mW a macro and the workload at 1.111 ns (runs/f900-02.rst).
+     - passed, signoff-r10 (2.46%, 2.68%, 2.71%)
+   * - G900-04
+     - medium
+     - The fixed outline cannot hold 53% at the first floorplan, and the
+       floorplan check of 1.0 allows 53% plus or minus 1%.
+     - The outline is the grade's target. Its utilization at the first
+       floorplan is reported and is the figure that the grade's floorplan
+       check holds, and global routing is read for overflow.
+     - Floorplan check of the grade; global-route overflow (runs/f900-02.rst).
+     - passed, signoff-r10 (53.44%; no edge short of tracks)
+   * - G900-05
+     - medium
+     - Scaling every port budget by the period took 70 ps from the L2 side,
+       whose extra 120 ps is wire that does not get shorter in the same slot.
+     - l2\_ keeps its 120 ps over lsu\_: 500 and 620 ps. The owners'
+       acceptance of the grade's budgets is an exit item.
+     - Port budgets in the grade's constraints; integration notes, section
+       10.
+     - budgets in place; acceptance open
+
+The lesser points are listed below. All are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - ID
+     - Point and fix
+     - Covered by
+     - Status
+   * - G900-L1
+     - The macro read class cannot take a stage, since latency stays cycle
+       for cycle. Synthesis at the grade's period, SLVT on the compare and
+       select, and the macros' early clock arrival close it.
+     - Worst macro read path of the grade at SS (runs/signoff-r10.rst).
+     - passed, signoff-r10 (+81.5 ps at SS)
+   * - G900-L2
+     - The drop check's macro figures and workload period are 800 MHz
+       values. The grade passes its own as settings of the check, not as
+       edits of 1.0's.
+     - IR_OPTIONS, EVERY_CYCLE_MW and WORKLOAD_OPTIONS of f900/stages.mk.
+     - passed, signoff-r10
+   * - G900-L3
+     - make signoff with three configurations takes longer. The grade has
+       its own make targets for its flow and its sign-off.
+     - make f900-views, f900-signoff, f900-release.
+     - done; make signoff took 101 min 42 s in signoff-r10

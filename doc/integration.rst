@@ -527,3 +527,95 @@ exactly, and name the same reference registers. The models stand within
 5.8 ps of the layout at the ports (the check allows 10 ps). They are 5.8 ps
 optimistic for setup at TT, on the output bist_fail[6], and the chip must
 allow for that, as for the 2.5 ps of release 1.0 in section 8.2.
+
+10. Release 1.2, the 900 MHz grade
+==================================
+
+Release 1.2 adds the 900 MHz grade of release 1.1 (Diver-MMU Segment and Page
+Translation, section 13). It behaves as release 1.1 at every port, cycle for
+cycle, and takes the same slot: the grade's abstract has 1.1's outline, the
+same 646 signal pins on the same layers at the same places, and the same M9
+supply straps under the same bumps, which check-view-lef compares with 1.1's
+abstract in sign-off run signoff-r10. The chip's floorplan, pin plan and bump
+map therefore need no change. make f900-views writes the grade's views into
+build/f900/views, the files of section 8.1 with each mode's constraints at
+SS, TT and FF, as for release 1.1.
+
+10.1 Port budgets
+-----------------
+
+The chip's clock runs at 1.111 ns with the grade, and the grade's budgets for
+the chip's share of each path are listed below. They count from the clock
+arrival at the reference register, as in section 4.
+
+=============  ========  =========  =========  ==================================
+Pins           Clock     1.1        Grade      Note
+=============  ========  =========  =========  ==================================
+lsu\_          core_clk  560 ps     500 ps     in and out, 44.8% of the period
+l2\_           core_clk  680 ps     620 ps     in and out, lsu\_ plus 120 ps
+cfg\_          cfg_clk   1,250 ps   1,120 ps   in and out, half of 2,222 ps
+bist\_         core_clk  1,000 ps   890 ps     registers stand at the pins
+every pin      test_clk  1,000 ps   1,000 ps   shift mode, test_clk unchanged
+=============  ========  =========  =========  ==================================
+
+The load-store unit and the L2 interface must each meet these budgets at
+1.111 ns. The l2\_ budget keeps release 1.1's 120 ps over the lsu\_ budget
+for the longer wires to the L2 interface, so the L2 side loses 60 ps, as the
+load-store side does, and not the 70 ps that scaling its budget with the
+period would take. Their owners' acceptance of these budgets is an exit item
+of the grade and is not recorded.
+
+10.2 Clock insertion
+--------------------
+
+The grade's tree keeps release 1.0's structure and the limits of section 5.
+The figures below come from the clock tree checks of sign-off run
+signoff-r10 and from make f900-port-figures and make eco-port-figures on its
+build, on the extracted final layouts of the grade and of release 1.1.
+
+===============================================  ==================  ==================
+Figure                                           Release 1.1         Grade
+===============================================  ==================  ==================
+insertion, registers and macros, SS              166.3 to 226.4 ps   168.0 to 230.6 ps
+insertion, registers behind the divider, SS      222.0 to 225.4 ps   229.9 to 232.8 ps
+insertion, registers and macros, FF              105.0 to 143.1 ps   105.4 to 146.9 ps
+skew within core_clk, SS                         60.1 ps             62.6 ps
+lsu\_ port registers, mean arrival, SS           204.1 ps            205.3 ps
+lsu\_ port registers, latest late arrival, SS    224.7 ps            227.5 ps
+l2\_ port registers, mean arrival, SS            203.3 ps            205.1 ps
+l2\_ port registers, latest late arrival, SS     225.7 ps            226.5 ps
+lsu\_ and l2\_ port registers, mean arrival, FF  126.9 and 127.2 ps  127.0 and 127.8 ps
+===============================================  ==================  ==================
+
+The budgets count from u_slb.key[10][17] at SS (187.8 to 222.7 ps, against a
+mean of 205.3 ps over the registers of core_clk) and from
+u_walk_queue.g_entry[17].u_entry.walk_key[15] at FF (117.1 to 137.2 ps, mean
+127.1 ps). Each corner's handed-off constraints name their own reference
+register, and check-view-timing reads every corner's own, within 0.00 ps of
+the mode's constraints, with the models within 2.5 ps of the layout at the
+ports.
+
+10.3 Power
+----------
+
+The grade draws more power at the faster clock. The figures below are the
+sign-off command's, at TT, from the hit-and-fill workload on the final netlist
+with its extracted parasitics, in sign-off run signoff-r10. The grade's
+workload runs at 1.110 ns, 1 ps faster than its clock, because the locked
+testbench's workload run fails at 1.111 ns (runs/f900-bench.rst).
+
+=======================  ===========  ===========  ========
+Figure, TT               Release 1.1  Grade        Change
+=======================  ===========  ===========  ========
+total power              45.63 mW     51.70 mW     +13.3%
+macros                   23.01 mW     25.76 mW     +11.9%
+clock tree               5.15 mW      6.20 mW      +20.4%
+leakage                  1.32 mW      1.33 mW      +1.2%
+SLVT cells               728          1,787
+=======================  ===========  ===========  ========
+
+The chip's supply plan must allow for the grade's power. The block's share of
+the drop stays 3% of the supply at 1.25 times the power of each workload, and
+the grade meets it with 2.46% in hit-and-fill, 2.68% in scan shift and 2.71%
+with every group-cache macro read in every cycle, on a grid with more M8 below
+the macro row than release 1.1's. Its M9 straps and bump feed points are 1.1's.

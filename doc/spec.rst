@@ -785,8 +785,9 @@ enables them 78% of the time, so each counts 4.5 / 0.78 mW.
 ----------------
 
 The outline is fixed, so the utilization at the first floorplan is what the grade's
-cells give in it, not a target. Synthesis at 1.111 ns gives 48,281 cells. With every
-flop counted as its scan flop they take 7,816 um2, which with the macros' 12,313 um2
+cells give in it, not a target. Synthesis at 1.111 ns gives 48,271 cells, against
+48,405 for release 1.1 at 1.25 ns. With every flop counted as its scan flop they
+take 7,816 um2, which with the macros' 12,313 um2
 fills 53.4% of the 37,683 um2 core, against 52.9% for release 1.0. The grade's
 floorplan check holds the first floorplan to this figure within 1%, and global
 routing shows whether the layout routes at it.

@@ -70,6 +70,27 @@ so the power figure errs on the high side. The project's own drop check takes
 its activity from a 2,000 ns window of the workload at 1.111 ns, which ends
 before the run's first error and holds no bench error.
 
+Run f900-p1110 repeated the checks that the three runs hold back, ``signoff
+run signoff/diver_mmu_f900.toml --only bench,coverage,mutants,gatesim``, on a
+scratch copy of the project whose f900/design.json gave 1.110 ns, with the
+grade's netlists of run f900-r2. Every run passed, and each check failed only
+on its pending row, which has nothing to list there::
+
+    PASS  bench        14 of 14 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 125 s
+    FAIL  gatesim      24 of 27 items passed, 364 s
+            fail pending/*/test=workload: nothing fails under the pending row ...: remove the row
+    FAIL  mutants      2 of 3 items passed, 472 s
+            fail pending/*: nothing fails under the pending row diver_mmu_f900:mutants: remove the row
+            note: survivor 105 (control): ...
+            note: survivor 107 (control): ...
+    figures: bench_hit_throughput_pct=100 bench_hit_latency_cycles=9
+
+Mutants were caught at 30 of 30 and 18 of 20 (mutants_percent 100,
+control_mutants_percent 90), with the same survivors as release 1.1. The
+scratch copy is not part of the project, and its figures are not the grade's
+sign-off.
+
 The testbench fix is a clock whose half period is the run's step divided by two
 without rounding, for example a clock generated from the same ``tick()``
 delay, or a finer time precision. It is left for the owner of the locked

@@ -50,3 +50,15 @@ signoff-r9-eco1,dd8f1aa,signoff eco1,40.8,0,12.6,0,0,8538,same run: ECO 1 SIGNOF
 ci-r9,dd8f1aa,ci,,,,,,,.ci/run on a clean clone beside signoff-r9: 8 of 8 steps pass in 648 s
 release-r9,dd8f1aa,release,,,,,,,make release on signoff-r9's build in 70 min 29 s: diver_mmu SIGNOFF PASS 29 passed; diver_mmu_eco1 SIGNOFF PASS 30 passed; record checks pass against runs/signoff.csv
 ci-r10,c8dba5d,ci,,,,,,,.ci/run on a clean clone of the release's last record commit with nothing else running: 8 of 8 steps pass in 464 s
+f900-base-01,fb34fbf,views eco1,,,,,,,rebuild of 1.0 and 1.1 from an empty build: netlist and final DEF sums of signoff-r9 equal; 1.1 final DEF ce95cf140303c946; GDS differs from build to build in its dates only (runs/f900-01.rst)
+f900-budget-01,eaf7b67,budget,-80.0,,,,,,1.1's final database with the grade's func constraints at SS: register -68.2 ps (1020 ends) macro read -27.4 (14) divider -80.0 (19); every port class passes; no RTL change (runs/f900-01.rst)
+f900-r1,a778bb9-dirty,1_synth,,,,,,19065,grade at 1.111 ns: 48271 cells (48281 by synthesis); estimate 74 ps short; 53.42% at the first floorplan
+f900-r1,a778bb9-dirty,3_place,46.70,0.00,,,,20834,ideal clocks with scan flops OCV and uncertainty
+f900-r1,a778bb9-dirty,4_cts,6.50,0.00,15.01,,,,SLVT 3.3%
+f900-r1,a778bb9-dirty,5_route,13.30,0.00,15.00,17 edges (adjusted capacity),0,,global-route estimates after repair; -8.96 before
+f900-r1,a778bb9-dirty,checks,,,,,,,own drop 3.096% hit-and-fill VDD on 1.1's grid: FAIL; worst at the east edge below the macro row (runs/f900-02.rst)
+f900-grid-01,a778bb9-dirty,grid,,,,,,,three grids on f900-r1's final database: 1.1's 3.10% / M8 5.4 um below the row 2.42% (shift 2.68%) / and M7 10.8 um 2.11%; second kept
+f900-r2,a778bb9-dirty,5_route,14.83,0.00,15.02,9 edges (adjusted capacity),0,,grade grid: same placement and tree as f900-r1; 4526975 resources against 4526973
+f900-r2,a778bb9-dirty,signoff,19.9,0,13.2,0,0,8633,23 passed; bench coverage mutants gatesim goals fail on three runs of the locked testbench at 1.111 ns; record had no row; own checks all pass; drop 2.684% (every cycle 2.714%)
+f900-p1110,a778bb9-dirty,bench coverage mutants gatesim,,,,,,,scratch copy with design.json at 1.110 ns: every run passes on RTL and both netlists; mutants 30/30 18/20; throughput 100% (runs/f900-bench.rst)
+miters-01,39588b8,mutant-miters,,,,,,,make mutant-miters: survivors 105 and 107 proved by pdr; lost stale restart fails at step 5 (runs/mutants.rst)
