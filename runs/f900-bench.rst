@@ -51,7 +51,7 @@ of 1.111 ns is not a whole picosecond, so the clock runs at 1.112 ns (9747.64
 ns at cycle 8765) while the runs step by 1.111 ns. Their actions move 1 ps a
 cycle against the clock edge and cross it within a few hundred cycles, after
 which a run drives its inputs in another cycle than it counts. At 1.110 and
-1.112 ns both delays are whole picoseconds and every run passes.
+1.112 ns both delays are whole picoseconds and the three runs pass.
 
 3. What follows
 ===============
