@@ -64,3 +64,4 @@ f900-p1110,a778bb9-dirty,bench coverage mutants gatesim,,,,,,,scratch copy with 
 miters-01,39588b8,mutant-miters,,,,,,,make mutant-miters: survivors 105 and 107 proved by pdr; lost stale restart fails at step 5 (runs/mutants.rst)
 signoff-r10,de16f46,signoff,19.9,0,13.2,0,0,8633,make signoff from a clean checkout in 101 min 42 s with three configurations: 1.0 and 1.1 SIGNOFF PASS (28 and 29 passed) as in signoff-r9; sums 5 of 5 equal; grade SIGNOFF OPEN 23 passed with bench coverage mutants gatesim goals open on the locked testbench; every own check passes on all three (runs/signoff-r10.rst)
 release-r10,f3370cd,release,,,,,,,make release on signoff-r10's build in 60 min 37 s: diver_mmu PASS 29 passed; diver_mmu_eco1 PASS 30 passed; diver_mmu_f900 FAIL on the five open checks (24 passed)
+ci-r11,5a168cd,ci,,,,,,,.ci/run on a clean clone with nothing else running: 9 of 9 steps pass in 507 s (f900-design added)
