@@ -209,10 +209,17 @@ module diver_mmu_tb #(
   // Clock, pins seen by the runs, and watchdog
   // ==========================================================================
 
+  // The period is taken in whole picoseconds, the time precision. The low
+  // phase is half of it rounded up and the high phase the rest, so that the
+  // clock's period equals the runs' step of period_ns even where half the
+  // period is not a whole picosecond (1.111 ns: 556 ps low, 555 ps high).
   initial begin
+    longint period_ps, low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    low_ps    = (period_ps + 1) / 2;
     forever begin
-      #(period_ns / 2.0);
+      #((clk ? period_ps - low_ps : low_ps) / 1000.0);
       clk = ~clk;
     end
   end
