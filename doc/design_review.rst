@@ -594,6 +594,20 @@ recomputed. The findings are listed below.
      - Port budgets in the grade's constraints; integration notes, section
        10.
      - budgets in place; acceptance open
+   * - G900-06
+     - high
+     - The testbench toggled its clock every half period rounded to 1 ps and
+       stepped its runs by the whole period. At 1.111 ns the clock ran at
+       1.112 ns, the runs' actions crossed the clock edge within a few
+       hundred cycles, and the workload, queue and errors runs failed on RTL
+       that passes at 1.110 and 1.112 ns.
+     - The clock's low phase is half the period in whole picoseconds rounded
+       up, and its high phase the rest, so its period equals the runs' step.
+       Nothing else in tb/diver_mmu_tb.sv changed.
+     - Every run at 1.25 ns gives the same output before and after the
+       change, and every run passes at 1.111 and 1.113 ns
+       (runs/f900-bench.rst, section 5); bench and gatesim of the grade.
+     - passed on RTL, f900-bench section 5
 
 The lesser points are listed below. All are low.
 

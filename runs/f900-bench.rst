@@ -93,5 +93,92 @@ sign-off.
 
 The testbench fix is a clock whose half period is the run's step divided by two
 without rounding, for example a clock generated from the same ``tick()``
-delay, or a finer time precision. It is left for the owner of the locked
-testbench.
+delay, or a finer time precision. It was left for the owner of the locked
+testbench, and section 4 records it.
+
+4. Clock Correction
+===================
+
+For release 1.2 tb/diver_mmu_tb.sv left the lock for this one change (review
+row G900-06) and came back to it afterwards. Commit 04c245c changes its clock
+generator and nothing else. The period is taken in whole picoseconds, the
+time precision. The low phase is half of it rounded up and the high phase the
+rest, so the two phases add up to the runs' step at any whole number of
+picoseconds:
+
+=========  ==========  ===========  ===========  ===========
+Period     Old phases  Old period   New phases   New period
+=========  ==========  ===========  ===========  ===========
+1.25 ns    625 + 625   1.250 ns     625 + 625    1.250 ns
+1.111 ns   556 + 556   1.112 ns     556 + 555    1.111 ns
+1.113 ns   557 + 557   1.114 ns     557 + 556    1.113 ns
+=========  ==========  ===========  ===========  ===========
+
+The first rising edge comes at the same time as before at each of these
+periods, and
+eco/tb.patch still applies to the file unchanged (its two hunks at an offset
+of 7 lines).
+
+5. Runs Before and After
+========================
+
+scripts/bench_periods.sh runs every run that a design file lists, on RTL with
+the simulator, from a folder that holds rtl/ and tb/, at one period. Four
+copies were made: release 1.0's sources (rtl/, tb/) and release 1.1's (the
+same with eco/rtl.patch and eco/tb.patch applied, as make eco-sources does),
+each with tb/diver_mmu_tb.sv from d60c302 (old) and from 04c245c (new). The
+grade's RTL copy is release 1.1's RTL, since the grade adds no patch. The runs
+were::
+
+    sh scripts/bench_periods.sh OUT/old10_1250 SRC/old10 design.json     1.25
+    sh scripts/bench_periods.sh OUT/new10_1250 SRC/new10 design.json     1.25
+    sh scripts/bench_periods.sh OUT/old11_1250 SRC/old11 eco/design.json 1.25
+    sh scripts/bench_periods.sh OUT/new11_1250 SRC/new11 eco/design.json 1.25
+    sh scripts/bench_periods.sh OUT/old11_1111 SRC/old11 f900/design.json 1.111
+    sh scripts/bench_periods.sh OUT/new11_1111 SRC/new11 f900/design.json 1.111
+    sh scripts/bench_periods.sh OUT/old11_1113 SRC/old11 f900/design.json 1.113
+    sh scripts/bench_periods.sh OUT/new11_1113 SRC/new11 f900/design.json 1.113
+
+Release 1.0's design file lists eleven runs (it has no errors run), and 1.1's
+and the grade's list twelve. At 1.25 ns every run passed before and after the
+change, and each pair of outputs was compared line for line, both as printed
+and with the simulator's warnings left out (``RUN.out``)::
+
+    for f in old10_1250/*.log; do
+        diff <(sed 's#src/old10/#src/X/#' $f) <(sed 's#src/new10/#src/X/#' new10_1250/${f##*/})
+    done                                  # the same for old11/new11
+
+=================  ======  ====================  ==========================
+Bench              Runs    Passed, old / new     Outputs identical
+=================  ======  ====================  ==========================
+Release 1.0        11      11 / 11               11 of 11
+Release 1.1        12      12 / 12               12 of 12
+=================  ======  ====================  ==========================
+
+The simulator prints no banner or run time of its own, so the whole logs
+compare equal once the source folder's name in its warnings is set aside.
+
+At the grade's period and at 1.113 ns, whose half period is also not a whole
+picosecond, the old clock fails and the new one passes:
+
+=========  =================================  ==================
+Period     Old clock                          New clock
+=========  =================================  ==================
+1.111 ns   10 of 12 (workload, errors fail)   12 of 12
+1.113 ns   10 of 12 (workload, errors fail)   12 of 12
+=========  =================================  ==================
+
+The old clock's failures are those of section 1, less the queue run, which
+passed in this simulation and failed in the sign-off command's own build of
+the bench::
+
+    FAIL workload: ERROR 9947.62 ns cycle 8945 [workload] primary hits ran at
+         1499 translations in 1500 cycles
+    FAIL errors: ERROR 4343.73 ns cycle 3905 [errors] testbench fault, host-entry
+         read failing at the edge at which rst_n falls: the beat did not meet
+         the reset edge
+
+With the new clock the workload run at 1.111 ns ends at cycle 8,968 with
+34,618 checks, no error and ``FIGURE hit_throughput_pct 100``, the same as
+at 1.25 ns. The sign-off failures of section 1 stay as the record of the old
+clock at the grade's period.
