@@ -773,13 +773,19 @@ Setting                                      1.0 and 1.1  Grade
 macro accessed every cycle                   4 mW         4.5 mW
 idle macro                                   0.4 mW       0.45 mW
 each macro in scan shift                     4 mW         4.5 mW
-group-cache macro, every-cycle variant       5.13 mW      5.77 mW
+group-cache macro, every-cycle variant       5.13 mW      5.86 mW
 hit-and-fill workload period                 1.25 ns      1.111 ns
+hit-and-fill activity                        2,000 ns     whole run
+                                             window
 scan shift period                            2.5 ns       2.5 ns
 ===========================================  ===========  ===========
 
-The every-cycle variant reads each group-cache macro in every cycle. The workload
-enables them 78% of the time, so each counts 4.5 / 0.78 mW.
+The hit-and-fill activity of the grade is the whole workload run on the final
+netlist, from reset to its last check (9,964 ns). Releases 1.0 and 1.1 keep
+the 2,000 ns window from 2,000 ns with which they were signed off. The
+every-cycle variant reads each group-cache macro in every cycle. The grade's
+whole run enables them 76.8% of the time, so each counts 4.5 / 0.768 mW. The
+5.13 mW of 1.0 and 1.1 is 4 / 0.78, from the duty of an earlier workload.
 
 13.5 Utilization
 ----------------

@@ -21,9 +21,15 @@ F900_EARLY_OUT   ?= build/signoff/ci-f900-early
 F900_CHECK_DIR   ?= build/checks/f900
 
 # Drop check: 4.5 mW a macro read every cycle and 0.45 mW idle, the 800 MHz
-# figures scaled by 900/800; the every-cycle variant's 5.13 mW the same way.
+# figures scaled by 900/800. The hit-and-fill activity is the whole workload
+# run at the grade's period, from reset to its last check.
 F900_IR_OPTIONS    = --active-mw 4.5 --idle-mw 0.45 --shift-macro-mw 4.5
-F900_EVERY_CYCLE   = 5.77
+F900_WORKLOAD      = +period_ns=1.111 +vcd_whole
+
+# The whole run enables the group-cache macros 76.8% of the time
+# (IR_MACRO lines of the check's log), so the every-cycle variant counts
+# each at 4.5 / 0.768 mW.
+F900_EVERY_CYCLE   = 5.86
 
 F900_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(F900_FLOW) VIEWS_DIR=$(F900_VIEWS) \
             CHECK_DIR=$(F900_CHECK_DIR) SIGNOFF_CONFIG=$(F900_CONFIG) \
@@ -35,7 +41,7 @@ F900_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(F900_FLOW) VIEWS_DIR=$(F900_
             FLOORPLAN_DEF=$(F900_FLOW)/2_2_scan.def POWER_SOURCES=$(F900_FLOW)/power_sources.toml \
             FLOW_SETTINGS="$(wildcard flow/*.tcl f900/flow/*.tcl)" \
             FLOORPLAN_UTILIZATION=$(F900_FLOW)/floorplan_utilization.txt \
-            DESIGN_JSON=$(F900_DESIGN) WORKLOAD_OPTIONS=+period_ns=1.111 \
+            DESIGN_JSON=$(F900_DESIGN) WORKLOAD_OPTIONS="$(F900_WORKLOAD)" \
             IR_OPTIONS="$(F900_IR_OPTIONS)" EVERY_CYCLE_MW=$(F900_EVERY_CYCLE) \
             SIGNOFF_OUT=$(F900_SIGNOFF_OUT) EARLY_OUT=$(F900_EARLY_OUT) \
             VIEW_LEF_REFERENCE=$(ECO_VIEWS)/$(DESIGN_TOP).lef

@@ -3,13 +3,15 @@
 # workload_vcd.sh : hit-and-fill activity of the final netlist
 # ============================================================================
 
-# workload_vcd.sh OUT_DIR NETLIST VCD [+vcd_from_ns=T] [+vcd_ns=T] [+test=NAME]
+# workload_vcd.sh OUT_DIR NETLIST VCD [+vcd_from_ns=T] [+vcd_ns=T] [+vcd_whole] [+test=NAME]
 # The testbench's workload run on the netlist, its flops started at random
-# values, with a window of the design's activity written as a VCD.
+# values, with a window of the design's activity written as a VCD. With
+# +vcd_whole the VCD holds the run from +vcd_from_ns (0 unless given) to its
+# end, and the run must also end with BENCH PASS.
 CHECK_NAME=workload_vcd
 . "$(dirname "$0")/sim_common.sh"
 
-[ $# -ge 3 ] || fail - "usage: workload_vcd.sh OUT_DIR NETLIST VCD [+vcd_from_ns=T] [+vcd_ns=T] [+test=NAME]"
+[ $# -ge 3 ] || fail - "usage: workload_vcd.sh OUT_DIR NETLIST VCD [+vcd_from_ns=T] [+vcd_ns=T] [+vcd_whole] [+test=NAME]"
 out=$1
 netlist=$2
 vcd=$3
@@ -35,9 +37,11 @@ done
 echo "$ROOT/tests/workload_vcd.sv" >> "$list"
 
 test_name=+test=workload
+whole=0
 for option in "$@"; do
     case $option in
         +test=*) test_name=$option ;;
+        +vcd_whole) whole=1 ;;
     esac
 done
 
@@ -46,8 +50,12 @@ SIM_GATES=1 SIM_START=random run_list "$list" workload_vcd 1 "$log" "+vcd=$vcd" 
 status=$?
 result=$(grep "^WORKLOAD_VCD" "$log" | tail -n 1)
 errors=$(grep -cE "^(ERROR|BENCH FAIL)" "$log")
-if [ $status = 0 ] && [ -n "$result" ] && [ -s "$vcd" ] && [ "$errors" = 0 ]; then
+verdict=1
+if [ $whole = 1 ] && ! grep -q "^BENCH PASS" "$log"; then
+    verdict=0
+fi
+if [ $status = 0 ] && [ -n "$result" ] && [ -s "$vcd" ] && [ "$errors" = 0 ] && [ $verdict = 1 ]; then
     echo "PASS $CHECK_NAME ${result#WORKLOAD_VCD }"
 else
-    fail - "no clean window written (exit $status, $errors bench errors), see $log"
+    fail - "no clean window written (exit $status, $errors bench errors, whole run $whole, BENCH PASS seen $verdict), see $log"
 fi

@@ -50,7 +50,7 @@ endef
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
         selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside \
-        selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation
+        selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation selftest-workload-whole
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -59,7 +59,7 @@ selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selfte
 
 # And those built from the flow's own results
 selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
-          selftest-view-outside
+          selftest-view-outside selftest-workload-whole
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -141,6 +141,13 @@ selftest-workload:
 	$(call expect_fail,workload_vcd,"cannot read", \
 	    sh scripts/workload_vcd.sh $(SELFTEST_DIR)/workload $(CASES)/reset_x/no_such_netlist.v \
 	    $(SELFTEST_DIR)/workload/activity.vcd)
+
+# The whole workload run on the final netlist with a progress bound of one
+# cycle, which the bench fails; only its last 500 ns are written
+selftest-workload-whole: $(FINAL_NETLIST)
+	$(call expect_fail,workload_vcd_whole,"whole run 1" "BENCH PASS seen 0", \
+	    sh scripts/workload_vcd.sh $(SELFTEST_DIR)/workload_whole $(FINAL_NETLIST) \
+	    $(SELFTEST_DIR)/workload_whole/activity.vcd +vcd_whole +vcd_from_ns=10500 +progress_bound=1)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
