@@ -31,14 +31,11 @@ sdc  = ["constraints/diver_mmu_f900_shift.sdc"]
 # Power workload
 # ----------------------------------------------------------------------------
 
-# The locked testbench waits one period between its actions but toggles the
-# clock every half period rounded to the picosecond. At 1.111 ns the two part
-# by 1 ps a cycle, its actions drift across the clock edge, and three runs,
-# the workload among them, fail (runs/f900-bench.rst). At 1.110 ns both are
-# whole picoseconds and every run passes, so the power workload runs there,
-# 0.09% faster than the grade's clock, which errs on the side of more power.
+# The workload run at the grade's period. The testbench's clock has phases of
+# whole picoseconds that add up to the period (runs/f900-bench.rst, section
+# 4), so the run passes at 1.111 ns.
 [power]
-workload = "test=workload +period_ns=1.110"
+workload = "test=workload +period_ns=1.111"
 
 # ----------------------------------------------------------------------------
 # Macros, with the project's own models (a write replaces the word)
