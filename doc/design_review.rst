@@ -563,7 +563,7 @@ recomputed. The findings are listed below.
        make signoff compares them.
      - make check-sums in make signoff (runs/release_sums.txt), seen to fail
        on a changed DEF (selftest-sums).
-     - passed, signoff-r10 (5 of 5 sums equal)
+     - passed, signoff-r10 and signoff-r11 (5 of 5 sums equal)
    * - G900-03
      - medium
      - Scaled from total power, the drop on 1.0's grid is 3.02 to 3.07% in
@@ -575,7 +575,8 @@ recomputed. The findings are listed below.
        track. Aim 2.9%.
      - IR at 1.25 times both workloads and the every-cycle variant, with 4.5
        and 0.45 mW a macro and the workload at 1.111 ns (runs/f900-02.rst).
-     - passed, signoff-r10 (2.46%, 2.68%, 2.71%)
+     - passed, signoff-r10 (2.46%, 2.68%, 2.71%) and signoff-r11 (2.52%,
+       2.68%, 2.75% from the whole workload run)
    * - G900-04
      - medium
      - The fixed outline cannot hold 53% at the first floorplan, and the
@@ -607,7 +608,8 @@ recomputed. The findings are listed below.
      - Every run at 1.25 ns gives the same output before and after the
        change, and every run passes at 1.111 and 1.113 ns
        (runs/f900-bench.rst, section 5); bench and gatesim of the grade.
-     - passed on RTL, f900-bench section 5
+     - passed, f900-bench section 5 and signoff-r11 (bench 15 of 15,
+       gatesim 24 of 24)
 
 The lesser points are listed below. All are low.
 

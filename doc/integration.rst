@@ -600,22 +600,21 @@ ports.
 
 The grade draws more power at the faster clock. The figures below are the
 sign-off command's, at TT, from the hit-and-fill workload on the final netlist
-with its extracted parasitics, in sign-off run signoff-r10. The grade's
-workload runs at 1.110 ns, 1 ps faster than its clock, because the locked
-testbench's workload run fails at 1.111 ns (runs/f900-bench.rst).
+with its extracted parasitics, in sign-off run signoff-r11. The grade's
+workload runs at its own period, 1.111 ns.
 
 =======================  ===========  ===========  ========
 Figure, TT               Release 1.1  Grade        Change
 =======================  ===========  ===========  ========
-total power              45.63 mW     51.70 mW     +13.3%
-macros                   23.01 mW     25.76 mW     +11.9%
-clock tree               5.15 mW      6.20 mW      +20.4%
-leakage                  1.32 mW      1.33 mW      +1.2%
+total power              45.63 mW     51.65 mW     +13.2%
+macros                   23.01 mW     25.74 mW     +11.8%
+clock tree               5.15 mW      6.19 mW      +20.3%
+leakage                  1.32 mW      1.33 mW      +1.3%
 SLVT cells               728          1,787
 =======================  ===========  ===========  ========
 
 The chip's supply plan must allow for the grade's power. The block's share of
 the drop stays 3% of the supply at 1.25 times the power of each workload, and
-the grade meets it with 2.46% in hit-and-fill, 2.68% in scan shift and 2.71%
+the grade meets it with 2.52% in hit-and-fill, 2.68% in scan shift and 2.75%
 with every group-cache macro read in every cycle, on a grid with more M8 below
 the macro row than release 1.1's. Its M9 straps and bump feed points are 1.1's.

@@ -182,3 +182,20 @@ With the new clock the workload run at 1.111 ns ends at cycle 8,968 with
 34,618 checks, no error and ``FIGURE hit_throughput_pct 100``, the same as
 at 1.25 ns. The sign-off failures of section 1 stay as the record of the old
 clock at the grade's period.
+
+6. Sign-off at 1.111 ns
+=======================
+
+With the new clock the rows of section 3 left signoff/pending, and the
+power workload went back to 1.111 ns. Sign-off run signoff-r11 then passed
+every check of the grade on its RTL copy and both netlists::
+
+    PASS  bench        15 of 15 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 180 s
+    PASS  gatesim      24 of 24 items passed, 1005 s
+    PASS  mutants      2 of 2 items passed, 1252 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS diver_mmu_f900: 28 passed
+
+The goal on bench_hit_throughput_pct read 100 from the grade's workload run,
+and the hit latency 9 cycles (runs/signoff-r11.rst).

@@ -65,3 +65,9 @@ miters-01,39588b8,mutant-miters,,,,,,,make mutant-miters: survivors 105 and 107 
 signoff-r10,de16f46,signoff,19.9,0,13.2,0,0,8633,make signoff from a clean checkout in 101 min 42 s with three configurations: 1.0 and 1.1 SIGNOFF PASS (28 and 29 passed) as in signoff-r9; sums 5 of 5 equal; grade SIGNOFF OPEN 23 passed with bench coverage mutants gatesim goals open on the locked testbench; every own check passes on all three (runs/signoff-r10.rst)
 release-r10,f3370cd,release,,,,,,,make release on signoff-r10's build in 60 min 37 s: diver_mmu PASS 29 passed; diver_mmu_eco1 PASS 30 passed; diver_mmu_f900 FAIL on the five open checks (24 passed)
 ci-r11,5a168cd,ci,,,,,,,.ci/run on a clean clone with nothing else running: 9 of 9 steps pass in 507 s (f900-design added)
+tbclk-01,04c245c,bench,,,,,,,scripts/bench_periods.sh on RTL: 1.0 and 1.1 benches at 1.25 ns give identical outputs before and after the clock change (11 and 12 runs); old clock fails workload and errors at 1.111 and 1.113 ns and the new passes 12 of 12 (runs/f900-bench.rst)
+f900-tbclk,83117db-dirty,signoff,19.9,0,13.2,0,0,8633,grade's whole sign-off run on main's rebuilt build with the new clock and no pending rows: every check passes but record (throughput figure not yet in signoff.csv); power 51.65 mW at 1.111 ns
+eco1-duty,83117db-dirty,check-ir,,,,,,,1.1's every-cycle drop variant at 5.22 mW a group-cache macro (window duty 77.1%): 2.765% VDD against 2.757% at 5.13 mW (runs/signoff-r11.rst)
+signoff-r11,79aed15,signoff,19.9,0,13.2,0,0,8633,make signoff from a clean checkout in 101 min 38 s: 1.0 SIGNOFF PASS 28 passed; 1.1 SIGNOFF PASS 29 passed; grade SIGNOFF PASS 28 passed; sums 5 of 5 equal; every own check passes on all three (runs/signoff-r11.rst)
+ci-r12,79aed15,ci,,,,,,,.ci/run on a clean clone while make release ran: 9 of 9 steps pass in 407 s
+release-r11,79aed15,release,,,,,,,make release on signoff-r11's build in 48 min 56 s: diver_mmu PASS 29 passed; diver_mmu_eco1 PASS 30 passed; diver_mmu_f900 PASS 29 passed

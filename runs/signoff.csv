@@ -30,6 +30,7 @@ diver_mmu_eco1,synth_cells,48405
 diver_mmu_eco1,timed_endpoints,58512
 diver_mmu_eco1,wire_length_um,582562
 diver_mmu_f900,bench_hit_latency_cycles,9
+diver_mmu_f900,bench_hit_throughput_pct,100
 diver_mmu_f900,cell_area_um2,8633.31
 diver_mmu_f900,core_area_um2,37682.9
 diver_mmu_f900,die_area_um2,39413.4
@@ -38,7 +39,7 @@ diver_mmu_f900,exceptions,8
 diver_mmu_f900,hold_slack_ns,0.013154
 diver_mmu_f900,max_delays_ns,3.611
 diver_mmu_f900,period_ns,1.111
-diver_mmu_f900,power_mw,51.6955
+diver_mmu_f900,power_mw,51.6503
 diver_mmu_f900,setup_slack_ns,0.019913
 diver_mmu_f900,synth_cells,48271
 diver_mmu_f900,timed_endpoints,58512
