@@ -71,3 +71,4 @@ eco1-duty,83117db-dirty,check-ir,,,,,,,1.1's every-cycle drop variant at 5.22 mW
 signoff-r11,79aed15,signoff,19.9,0,13.2,0,0,8633,make signoff from a clean checkout in 101 min 38 s: 1.0 SIGNOFF PASS 28 passed; 1.1 SIGNOFF PASS 29 passed; grade SIGNOFF PASS 28 passed; sums 5 of 5 equal; every own check passes on all three (runs/signoff-r11.rst)
 ci-r12,79aed15,ci,,,,,,,.ci/run on a clean clone while make release ran: 9 of 9 steps pass in 407 s
 release-r11,79aed15,release,,,,,,,make release on signoff-r11's build in 48 min 56 s: diver_mmu PASS 29 passed; diver_mmu_eco1 PASS 30 passed; diver_mmu_f900 PASS 29 passed
+ci-r13,6143d0a,ci,,,,,,,.ci/run on a clean clone of the release commit (tag v1.2) with nothing else running: 9 of 9 steps pass in 304 s
