@@ -9,6 +9,8 @@ THREADS       ?= 8
 # ----------------------------------------------------------------------------
 
 SYNTH_SCRIPT   = tools/synth.tcl
+# Release 1.3: the same with register clock gates
+SYNTH_LP_SCRIPT = tools/synth_lp.tcl
 SYNTH          = gatesyn $(SYNTH_SCRIPT)
 SYNTH_VERSION  = $(shell gatesyn --version)
 
