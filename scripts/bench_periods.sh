@@ -25,6 +25,8 @@ period=$4
 shift 4
 need_file "$design"
 need_simulator
+SIM_FILTER=${SIM_FILTER:-$ROOT/tools/sim_filter.sh}
+[ -x "$SIM_FILTER" ] || fail - "no log filter at $SIM_FILTER (set SIM_FILTER)"
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.out "$out"/summary.txt
 
@@ -66,9 +68,7 @@ export OUT="$out" LIST="$list" TOP="$top" PERIOD="$period" EXTRA="$*"
 status=0
 while read -r name plusargs; do
     log=$out/$name.log
-    # The simulator prints its warnings with a file and line, and its banner
-    # and run time on lines of its own; the bench writes every other line.
-    grep -vE '^(/|[a-z_/]+\.s?v:[0-9]+: warning:)|^poppy |^%|^- |run time|elapsed' "$log" > "$out/$name.out"
+    "$SIM_FILTER" "$log" > "$out/$name.out"
     run_status=$(cat "$out/$name.status" 2>/dev/null || echo none)
     if [ "$run_status" = 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q '^ERROR' "$log"; then
         echo "pass $name ($plusargs +period_ns=$period $*)" >> "$out/summary.txt"
