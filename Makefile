@@ -392,9 +392,9 @@ check-ir: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	    $(IR_OPTIONS) --out $(CHECK_DIR)/ir
 
 # The same check with each group-cache macro read in every cycle, the plan's
-# assumption: the workload enables them 78% of the time (runs/ir-01.rst), so
-# each counts 4 / 0.78 mW.
-EVERY_CYCLE_MW ?= 5.13
+# assumption. The workload window enables them 77.1% of the time (IR_MACRO
+# lines of the drop check's log), so each counts 4 / 0.771 mW.
+EVERY_CYCLE_MW ?= 5.19
 
 check-ir-every-cycle: $(CHECK_DIR)/workload/activity.vcd $(CHECK_DIR)/scan_shift/shift.vcd
 	$(PYTHON) scripts/check_ir.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \

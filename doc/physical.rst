@@ -297,10 +297,13 @@ The measured figures are listed below. The first two columns come from the
 checks of signoff-r5, with cell power from the workload and scan shift
 simulations of the final netlist. The last column is the same check with each
 group-cache macro taken as accessed every cycle (make check-ir-every-cycle),
-on the final layout of release 1.0 in signoff-r7. The workload enables those
-macros 78% of the time (runs/ir-01.rst), so that check counts each at
-4 / 0.78 = 5.13 mW. On the final layout of release 1.1 in the same run the
-three columns read the same to within 0.1 mW.
+on the final layout of release 1.0 in signoff-r7. The workload window enables
+those macros 77.1% of the time (IR_MACRO lines of the drop check's log,
+runs/signoff-r11.rst, section 3), so that check counts each at
+4 / 0.771 = 5.19 mW. The column was measured at 5.13 mW, from the 78% of an
+earlier workload (runs/ir-01.rst), and has not been rerun at 5.19 mW. On the
+final layout of release 1.1 in the same run the three columns read the same
+to within 0.1 mW.
 
 ============================  =====  ================  ================  ================
 Figure                        Limit  Hit-and-fill      Scan shift        Hit-and-fill,

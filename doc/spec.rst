@@ -773,7 +773,7 @@ Setting                                      1.0 and 1.1  Grade
 macro accessed every cycle                   4 mW         4.5 mW
 idle macro                                   0.4 mW       0.45 mW
 each macro in scan shift                     4 mW         4.5 mW
-group-cache macro, every-cycle variant       5.13 mW      5.86 mW
+group-cache macro, every-cycle variant       5.19 mW      5.86 mW
 hit-and-fill workload period                 1.25 ns      1.111 ns
 hit-and-fill activity                        2,000 ns     whole run
                                              window
@@ -785,7 +785,8 @@ netlist, from reset to its last check (9,964 ns). Releases 1.0 and 1.1 keep
 the 2,000 ns window from 2,000 ns with which they were signed off. The
 every-cycle variant reads each group-cache macro in every cycle. The grade's
 whole run enables them 76.8% of the time, so each counts 4.5 / 0.768 mW. The
-5.13 mW of 1.0 and 1.1 is 4 / 0.78, from the duty of an earlier workload.
+window of 1.0 and 1.1 enables them 77.1% of the time, so each counts
+4 / 0.771 = 5.19 mW.
 
 13.5 Utilization
 ----------------
