@@ -35,11 +35,13 @@ F := $(FLOW_DIR)
 
 # A stage runs again only when the content of its inputs changes. Each stamp
 # holds the checksums of the inputs and the settings, and is rewritten only
-# when they differ, so its date moves only then.
+# when they differ, so its date moves only then. Each writer has a file of
+# its own until the rename, since the sign-off runs side by side check the
+# same stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
@@ -61,8 +63,15 @@ finish:    $(F)/6_final.odb
 views:     $(F)/6_views.done
 picture:   $(F)/3_place.png $(F)/6_final.png
 
+# Release 1.3's synthesis reads its clock-gate settings from the environment;
+# releases 1.0 to 1.2 leave them empty.
+SYNTH_INPUTS        ?=
+CLOCK_GATE_MIN_BITS ?=
+CLOCK_GATE_EXCEPT   ?=
+export CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCEPT
+
 $(F)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) tools/tools.mk,$(SYNTH_VERSION) WALK_ENTRIES=$(WALK_ENTRIES))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS) $(SYNTH_SDC) tools/tools.mk,$(SYNTH_VERSION) WALK_ENTRIES=$(WALK_ENTRIES)$(if $(CLOCK_GATE_MIN_BITS), CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)))
 
 $(F)/1_synth.v: $(F)/1_synth.stamp
 	$(SYNTH) > $(F)/1_synth.log 2>&1 || { tail -20 $(F)/1_synth.log; exit 1; }
@@ -79,6 +88,9 @@ PLACE_TCL        ?= flow/place.tcl
 CTS_TCL          ?= flow/cts.tcl
 ROUTE_TCL        ?= flow/route.tcl
 REPAIR_TCL       ?= flow/eco.tcl
+# Scripts that a release's placement or clock-tree script sources
+PLACE_INPUTS     ?=
+CTS_INPUTS       ?=
 
 $(F)/2_1_floorplan.stamp: $(F)/1_synth.v FORCE
 	$(call stamp,$(F)/1_synth.v flow/setup.tcl $(FLOORPLAN_TCL) $(FLOORPLAN_INPUTS) $(FLOW_SDC),$(PNR_VERSION))
@@ -96,12 +108,12 @@ $(F)/2_3_pdn.odb: $(F)/2_3_pdn.stamp
 	$(call pnr,$(PDN_TCL),2_3_pdn)
 
 $(F)/3_place.stamp: $(F)/2_3_pdn.odb FORCE
-	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl $(PLACE_TCL) $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl $(PLACE_TCL) $(PLACE_INPUTS) $(FLOW_SDC),$(PNR_VERSION))
 $(F)/3_place.odb: $(F)/3_place.stamp
 	$(call pnr,$(PLACE_TCL),3_place)
 
 $(F)/4_cts.stamp: $(F)/3_place.odb FORCE
-	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS))
+	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(CTS_INPUTS) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS))
 $(F)/4_cts.odb: $(F)/4_cts.stamp
 	$(call pnr,$(CTS_TCL),4_cts)
 
@@ -199,7 +211,7 @@ path-classes:
 	        log=$(F)/path_classes_$${mode}_$$tag.log; \
 	        CLASS_ODB=$(CLASS_ODB) CLASS_SPEF=$(CLASS_SPEF_DIR)/$$tag.spef CLASS_MODE=$$mode CLASS_CORNER=$$corner \
 	            $(PNR) -log $$log scripts/path_classes.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
-	        grep -c "^class" $$log | grep -qx 7 || { echo "path-classes: $$log lacks a class"; exit 1; }; \
+	        grep -c "^class" $$log | grep -qx 8 || { echo "path-classes: $$log lacks a class"; exit 1; }; \
 	        grep "^class" $$log | sed "s/^class/$$mode\t$$tag/" >> $(CLASS_OUT); \
 	    done; \
 	done
@@ -492,32 +504,52 @@ MODEL_DIR ?= build/model
 SIGNOFF_FLAGS ?=
 RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 
-.PHONY: signoff release model
-# From a clean checkout: release 1.0's views, the sign-off command, then the
-# project's checks, the checks of the views and the proof of the final
-# netlist; then the same for ECO 1 on 1.0's final database; then the
-# released databases against their recorded sums; then the 900 MHz grade
-# from its synthesis. All run before it fails.
+.PHONY: signoff release model signoff-base signoff-eco1 release-base release-eco1
+# From a clean checkout: every configuration's layout and views, one after
+# the other (1.0, ECO 1 on 1.0's final database, the 900 MHz grade, release
+# 1.3), then the released databases against their recorded sums, then the
+# four sign-off runs side by side, each followed by the project's checks,
+# the checks of the views and the proof of the final netlist. Each run has
+# its own thread count, so that together they stay within the cores. All
+# run before the target fails.
+SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_BASE_JOBS ?= 3
+
 signoff:
 	$(MAKE) views
+	$(MAKE) eco-views
+	$(MAKE) f900-views
+	$(MAKE) lp-views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks views-check equiv STAGE=6_final || status=1; \
-	$(MAKE) eco-views || exit 1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-checks eco-equiv || status=1; \
 	$(MAKE) check-sums || status=1; \
-	$(MAKE) f900-signoff || status=1; \
+	$(MAKE) -j 4 -k signoff-base signoff-eco1 f900-signoff lp-signoff \
+	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) THREADS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	exit $$status
 
-release:
+signoff-base:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(ECO_RELEASE_OUT) || status=1; \
-	$(MAKE) f900-release || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BASE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks views-check equiv STAGE=6_final THREADS=$(SIGNOFF_BASE_JOBS) || status=1; \
 	exit $$status
 
-# 1.0's and 1.1's databases against the sums recorded at their release
+signoff-eco1:
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_BASE_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k eco-checks eco-equiv THREADS=$(SIGNOFF_BASE_JOBS) || status=1; \
+	exit $$status
+
+# The release bars of the four on the same build, side by side
+release:
+	$(MAKE) -j 4 -k release-base release-eco1 f900-release lp-release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
+
+release-base:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BASE_JOBS) --release --out $(RELEASE_OUT)
+
+release-eco1:
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_BASE_JOBS) --release --out $(ECO_RELEASE_OUT)
+
+# The released databases of 1.0, 1.1 and 1.2 against the sums recorded at
+# their release
 .PHONY: check-sums
 check-sums:
 	$(PYTHON) scripts/check_sums.py --sums runs/release_sums.txt
@@ -659,4 +691,20 @@ endif
 
 ifneq ($(FLOW_DIR),$(F900_FLOW))
 -include f900/stages.mk
+endif
+
+# ============================================================================
+# Release 1.3: power recovery of the 900 MHz grade
+# ============================================================================
+
+LP_FLOW = build/lp/flow
+
+ifeq ($(FLOW_DIR),$(LP_FLOW))
+ifneq ($(PLACE_TCL),lp/flow/place.tcl)
+$(error $(LP_FLOW) holds release 1.3: use its make lp- targets)
+endif
+endif
+
+ifneq ($(FLOW_DIR),$(LP_FLOW))
+-include lp/stages.mk
 endif

@@ -54,6 +54,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gating checks: the enable and test enable of every clock gate
+set gate_inputs {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_inputs [get_pins [$inst getName]/ENA] [get_pins [$inst getName]/SE]
+    }
+}
+
 set main_clock [dict get {func core_clk shift test_clk} $mode]
 set clock_port [get_ports clk]
 set inputs     {}
@@ -116,6 +124,7 @@ set classes [list \
     input     [list -from $inputs]                                {} \
     output    [list -to   [all_outputs]]                          {} \
     scan_en   [list -from [get_ports scan_en]]                    {} \
+    gating    [list -to   $gate_inputs]                           {} \
 ]
 
 foreach {name arguments clocks} $classes {

@@ -50,7 +50,8 @@ endef
         selftest-ir-drop selftest-reset selftest-scan selftest-scan-netlist selftest-bist \
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
         selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside \
-        selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation selftest-workload-whole
+        selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation selftest-workload-whole \
+        selftest-macro-gate
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -59,7 +60,7 @@ selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selfte
 
 # And those built from the flow's own results
 selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
-          selftest-view-outside selftest-workload-whole
+          selftest-view-outside selftest-workload-whole selftest-macro-gate
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -148,6 +149,49 @@ selftest-workload-whole: $(FINAL_NETLIST)
 	$(call expect_fail,workload_vcd_whole,"whole run 1" "BENCH PASS seen 0", \
 	    sh scripts/workload_vcd.sh $(SELFTEST_DIR)/workload_whole $(FINAL_NETLIST) \
 	    $(SELFTEST_DIR)/workload_whole/activity.vcd +vcd_whole +vcd_from_ns=10500 +progress_bound=1)
+
+# Release 1.3's RTL copy (make lp-sources), first as released and then with
+# the enable of every macro clock gate taken one cycle late, in the bench's
+# BIST run at the grade's period. The BIST run reaches all three wrappers, so
+# each of them must report the blocked edge.
+LP_SOURCES          ?= build/lp
+LP_DESIGN           ?= lp/design.json
+MACRO_GATE_RUN      ?= +test=bist
+MACRO_GATE_PERIOD   ?= 1.111
+MACRO_GATE_CASE      = $(SELFTEST_DIR)/macro_gate
+MACRO_GATE_WRAPPERS  = diver_mmu_sram_256x128.sv diver_mmu_sram_256x34.sv diver_mmu_sram_256x64.sv
+MACRO_GATE_MESSAGE   = macro clock gate blocked an edge with the chip enable high
+
+selftest-macro-gate: $(LP_SOURCES)/sources.done
+	@rm -rf $(MACRO_GATE_CASE) && mkdir -p $(MACRO_GATE_CASE)/late/rtl
+	@$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = [sys.argv[2]]; json.dump(design, sys.stdout, indent=2)' \
+	    $(LP_DESIGN) "$(MACRO_GATE_RUN)" > $(MACRO_GATE_CASE)/design.json
+	@cp $(LP_SOURCES)/rtl/*.sv $(MACRO_GATE_CASE)/late/rtl/
+	@ln -s $(abspath $(LP_SOURCES)/tb) $(MACRO_GATE_CASE)/late/tb
+	@for wrapper in $(MACRO_GATE_WRAPPERS); do \
+	    sed -f $(CASES)/macro_gate/late_enable.sed $(LP_SOURCES)/rtl/$$wrapper > $(MACRO_GATE_CASE)/late/rtl/$$wrapper; \
+	    grep -q '(late_enable)' $(MACRO_GATE_CASE)/late/rtl/$$wrapper || \
+	        { echo "SELFTEST macro_gate FAIL: $$wrapper not edited"; exit 1; }; \
+	done
+	@sh scripts/bench_periods.sh $(MACRO_GATE_CASE)/released $(LP_SOURCES) $(MACRO_GATE_CASE)/design.json \
+	    $(MACRO_GATE_PERIOD) > $(MACRO_GATE_CASE)/released.out 2>&1; status=$$?; \
+	released=$$(tail -n 1 $(MACRO_GATE_CASE)/released.out); \
+	if [ $$status -ne 0 ] || grep -q "$(MACRO_GATE_MESSAGE)" $(MACRO_GATE_CASE)/released/*.log; then \
+	    echo "SELFTEST macro_gate FAIL: the released RTL did not pass cleanly ($$released)"; exit 1; \
+	fi; \
+	sh scripts/bench_periods.sh $(MACRO_GATE_CASE)/late_run $(MACRO_GATE_CASE)/late $(MACRO_GATE_CASE)/design.json \
+	    $(MACRO_GATE_PERIOD) > $(MACRO_GATE_CASE)/late.out 2>&1; status=$$?; \
+	late=$$(tail -n 1 $(MACRO_GATE_CASE)/late.out); \
+	if [ $$status -eq 0 ]; then \
+	    echo "SELFTEST macro_gate FAIL: the late enable passed ($$late)"; exit 1; \
+	fi; \
+	for wrapper in $(MACRO_GATE_WRAPPERS); do \
+	    grep "$(MACRO_GATE_MESSAGE)" $(MACRO_GATE_CASE)/late_run/*.log | grep -q "$$wrapper" || \
+	        { echo "SELFTEST macro_gate FAIL: no blocked edge reported by $$wrapper ($$late)"; exit 1; }; \
+	done; \
+	messages=$$(cat $(MACRO_GATE_CASE)/late_run/*.log | grep -c "$(MACRO_GATE_MESSAGE)"); \
+	echo "SELFTEST macro_gate ok: released $$released, late enable $$late with $$messages blocked edges"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
