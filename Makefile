@@ -70,6 +70,16 @@ CLOCK_GATE_MIN_BITS ?=
 CLOCK_GATE_EXCEPT   ?=
 export CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCEPT
 
+# Release 1.3's placement: registers to each always-enabled gate
+ALWAYS_GATE_SIZE ?=
+export ALWAYS_GATE_SIZE
+
+# Release 1.3's clock tree: the buffers at the root of each clock net and
+# at each cluster of sinks
+CTS_ROOT_BUFFER ?=
+CTS_SINK_BUFFER ?=
+export CTS_ROOT_BUFFER CTS_SINK_BUFFER
+
 $(F)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS) $(SYNTH_SDC) tools/tools.mk,$(SYNTH_VERSION) WALK_ENTRIES=$(WALK_ENTRIES)$(if $(CLOCK_GATE_MIN_BITS), CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)))
 
@@ -108,12 +118,12 @@ $(F)/2_3_pdn.odb: $(F)/2_3_pdn.stamp
 	$(call pnr,$(PDN_TCL),2_3_pdn)
 
 $(F)/3_place.stamp: $(F)/2_3_pdn.odb FORCE
-	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl $(PLACE_TCL) $(PLACE_INPUTS) $(FLOW_SDC),$(PNR_VERSION))
+	$(call stamp,$(F)/2_3_pdn.odb flow/setup.tcl $(PLACE_TCL) $(PLACE_INPUTS) $(FLOW_SDC),$(PNR_VERSION)$(if $(ALWAYS_GATE_SIZE), ALWAYS_GATE_SIZE=$(ALWAYS_GATE_SIZE)))
 $(F)/3_place.odb: $(F)/3_place.stamp
 	$(call pnr,$(PLACE_TCL),3_place)
 
 $(F)/4_cts.stamp: $(F)/3_place.odb FORCE
-	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(CTS_INPUTS) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS))
+	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(CTS_INPUTS) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS)$(if $(CTS_SINK_BUFFER), CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)))
 $(F)/4_cts.odb: $(F)/4_cts.stamp
 	$(call pnr,$(CTS_TCL),4_cts)
 
@@ -467,7 +477,7 @@ port-figures: $(F)/6_views.done
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one fails, and the last line counts them.
-CI_STEPS = bench eco-bench f900-design place flow-check equiv early check-floorplan selftest-quick
+CI_STEPS = bench eco-bench f900-design lp-bench place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:

@@ -27,6 +27,15 @@ LP_CHECK_DIR   ?= build/checks/lp
 LP_GATE_MIN_BITS = 8
 LP_GATE_EXCEPT   = lp/gating_except.txt
 
+# Registers without a functional gate get an always-enabled one for about
+# this many registers in one place.
+LP_ALWAYS_SIZE   = 16
+
+# The clock tree's buffers: at the root of every clock net, the port's and
+# each gate's, and at each cluster of register sinks
+LP_ROOT_BUFFER   = BUFx6f_ASAP7_75t_SL
+LP_SINK_BUFFER   = BUFx12f_ASAP7_75t_SL
+
 # Drop check as for the grade: 4.5 mW a macro read every cycle and 0.45 mW
 # idle, activity from the whole workload run at 1.111 ns.
 LP_IR_OPTIONS    = --active-mw 4.5 --idle-mw 0.45 --shift-macro-mw 4.5
@@ -39,6 +48,7 @@ LP_EVERY_CYCLE   = 5.86
 LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) \
           CHECK_DIR=$(LP_CHECK_DIR) SIGNOFF_CONFIG=$(LP_CONFIG) SYNTH_SCRIPT=$(SYNTH_LP_SCRIPT) \
           SYNTH_INPUTS=$(LP_GATE_EXCEPT) CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) CLOCK_GATE_EXCEPT=$(LP_GATE_EXCEPT) \
+          ALWAYS_GATE_SIZE=$(LP_ALWAYS_SIZE) CTS_ROOT_BUFFER=$(LP_ROOT_BUFFER) CTS_SINK_BUFFER=$(LP_SINK_BUFFER) \
           SYNTH_SDC=constraints/diver_mmu_f900_flow.sdc FLOW_SDC=constraints/diver_mmu_f900_flow.sdc \
           FUNC_SDC=constraints/diver_mmu_f900_func.sdc SHIFT_SDC=constraints/diver_mmu_f900_shift.sdc \
           RTL_FILES="$(LP_RTL_FILES)" \
@@ -53,7 +63,7 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS)
           SIGNOFF_OUT=$(LP_SIGNOFF_OUT) EARLY_OUT=$(LP_EARLY_OUT) \
           VIEW_LEF_REFERENCE=$(ECO_VIEWS)/$(DESIGN_TOP).lef
 
-.PHONY: lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-flow lp-views lp-signoff lp-release \
+.PHONY: lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-flow lp-views lp-signoff lp-release lp-ir \
         lp-checks lp-equiv lp-bench lp-design lp-early lp-picture lp-path-classes lp-port-figures
 
 # ----------------------------------------------------------------------------
@@ -140,6 +150,10 @@ lp-early: lp-sources
 # database, each corner timed with its own handed-off constraints
 lp-checks: lp-views eco-views
 	VIEW_SDC_PER_CORNER=1 $(LP_MAKE) -k checks views-check
+
+# The drop check alone, both workloads and the every-cycle variant
+lp-ir: lp-views
+	$(LP_MAKE) -k check-ir check-ir-every-cycle
 
 lp-equiv: lp-views
 	$(LP_MAKE) equiv STAGE=6_final

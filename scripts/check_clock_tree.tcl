@@ -87,7 +87,10 @@ proc sinks_behind {pin} {
     dict set seen [get_full_name $net] 1
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $load]]
-      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      # A clock gate below the source passes its divided clock on, as a
+      # buffer does.
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]
+                          || [string match ICG* [get_property [get_cells -of_objects $load] ref_name]])} {
         lappend queue [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
       } else {
         lappend sinks [get_full_name $load]

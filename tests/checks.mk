@@ -51,7 +51,7 @@ endef
         selftest-bist-netlist selftest-workload selftest-view-lef selftest-view-liberty \
         selftest-view-chains selftest-view-timing selftest-view-timing-corners selftest-view-outside \
         selftest-view-lef-reference selftest-sums selftest-floorplan-utilisation selftest-workload-whole \
-        selftest-macro-gate
+        selftest-macro-gate selftest-cts-skew-stop
 
 # Cases held in tests/cases
 selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selftest-reset \
@@ -60,7 +60,7 @@ selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selfte
 
 # And those built from the flow's own results
 selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
-          selftest-view-outside selftest-workload-whole selftest-macro-gate
+          selftest-view-outside selftest-workload-whole selftest-macro-gate selftest-cts-skew-stop
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -192,6 +192,23 @@ selftest-macro-gate: $(LP_SOURCES)/sources.done
 	done; \
 	messages=$$(cat $(MACRO_GATE_CASE)/late_run/*.log | grep -c "$(MACRO_GATE_MESSAGE)"); \
 	echo "SELFTEST macro_gate ok: released $$released, late enable $$late with $$messages blocked edges"
+
+# Release 1.3's clock-tree stage on its placed database, with the skew stop
+# lowered to 40 ps under the tree's own skew: the stage must stop before
+# repair and name the skew.
+CTS_STOP_CASE = $(SELFTEST_DIR)/cts_skew_stop
+
+selftest-cts-skew-stop: build/lp/flow/3_place.odb
+	@rm -rf $(CTS_STOP_CASE) && mkdir -p $(CTS_STOP_CASE)
+	@cp build/lp/flow/3_place.odb $(CTS_STOP_CASE)/
+	@FLOW_DIR=$(CTS_STOP_CASE) DESIGN_TOP=diver_mmu MACROS="fakeram_256x128 fakeram7_256x34 fakeram_256x64" \
+	    FLOW_SDC=constraints/diver_mmu_f900_flow.sdc CTS_SKEW_STOP_PS=40 \
+	    $(LAYOUT_SHELL) -log $(CTS_STOP_CASE)/4_cts.log lp/flow/cts.tcl > /dev/null 2>&1; status=$$?; \
+	stop=$$(grep -h "exceeds 40 ps before routing" $(CTS_STOP_CASE)/4_cts.log | head -n 1); \
+	if [ $$status -eq 0 ] || [ -z "$$stop" ] || [ -e $(CTS_STOP_CASE)/4_cts.odb ]; then \
+	    echo "SELFTEST cts_skew_stop FAIL: the stage did not stop on skew over 40 ps"; exit 1; \
+	fi; \
+	echo "SELFTEST cts_skew_stop ok: $$(echo $$stop | sed 's/.*cts: /cts: /')" | cut -c1-200
 
 # ----------------------------------------------------------------------------
 # Hand-off views

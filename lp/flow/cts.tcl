@@ -73,18 +73,25 @@ foreach kind {functional always divider group} {
     puts [format "cts: %4d %s gates placed among their sinks" [llength [dict get $gates_by_kind $kind]] $kind]
 }
 
-# Each macro gate just west of its macro's clock pin, in the channel the
-# macro's pins face.
+# Each macro gate beside its macro's clock pin, in the channel that the
+# macro's pins face. The pins stand at the top of the core, where the rows
+# above the macros hang on a weak part of the grid, so the gate goes a few
+# rows down the channel.
 set macro_gates [dict get $gates_by_kind macro]
+set macro_side {}
 foreach inst $macro_gates {
     set pins [gate_sinks $inst]
     if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
         error "cts: macro gate [$inst getName] does not drive one macro pin"
     }
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {[$box xMin] / double($dbu) - 2.5}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    place_centred $inst $x $y
+    set box   [[lindex $pins 0] getBBox]
+    set macro [[[lindex $pins 0] getInst] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set side  [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? -1 : 1}]
+    set edge  [expr {($side < 0 ? [$macro xMin] : [$macro xMax]) / double($dbu)}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 4.0}]
+    place_centred $inst [expr {$edge + $side * 1.5}] $y
+    dict set macro_side [$inst getName] [list $edge $side $y]
 }
 puts "cts: [llength $macro_gates] macro gates placed at their clock pins"
 detailed_placement
@@ -115,8 +122,8 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] connect [gate_output $inst]
     [$buffer findITerm Y] connect $net
     if {[gate_kind $inst] eq "macro"} {
-        lassign [inst_centre $inst] x y
-        place_centred $buffer [expr {$x + 1.0}] $y
+        lassign [dict get $macro_side [$inst getName]] edge side y
+        place_centred $buffer [expr {$edge + $side * 1.5}] [expr {$y - 2.0}]
     } else {
         place_centred $buffer {*}[centroid $insts]
     }
@@ -164,9 +171,9 @@ set tree_buffers {
 # the tools' make include. The double rule comes after the tree, since
 # repair stops on the builder's own rule (ODB-0445).
 clock_tree_synthesis \
-    -root_buf               BUFx16f_ASAP7_75t_SL \
+    -root_buf               $::env(CTS_ROOT_BUFFER) \
     -buf_list               $tree_buffers \
-    -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
     -apply_ndr              none \
     {*}$::env(CTS_SKEW_OPTIONS)
 
@@ -406,11 +413,13 @@ proc report_sink_kinds {file_name} {
     list $skew $divided_skew
 }
 
+# CTS_SKEW_STOP_PS lowers the stop for the check's own test.
+set skew_stop [expr {[info exists ::env(CTS_SKEW_STOP_PS)] ? $::env(CTS_SKEW_STOP_PS) : 70.0}]
 estimate_parasitics -placement
 lassign [report_sink_kinds $flow_dir/4_cts_sinks.rpt] skew divided_skew
-if {$skew > 70.0 || $divided_skew > 70.0} {
+if {$skew > $skew_stop || $divided_skew > $skew_stop} {
     save_stage 4_cts_failed
-    error [format "cts: skew %.1f ps (divided %.1f ps) exceeds 70 ps before routing" $skew $divided_skew]
+    error [format "cts: skew %.1f ps (divided %.1f ps) exceeds %.0f ps before routing" $skew $divided_skew $skew_stop]
 }
 
 # ----------------------------------------------------------------------------

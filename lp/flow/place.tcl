@@ -248,10 +248,10 @@ puts "place: [llength $functional_gates] functional gates, $refed fed by their r
 
 # Registers that no functional gate drives get an always-enabled gate, so
 # that they sit as deep in the tree as the gated ones: clusters of about
-# ALWAYS_SIZE registers by place, in each group, and under the divider gate
+# ALWAYS_GATE_SIZE registers by place, in each group, and under the divider gate
 # for the divided ones. Each gate has its own tie cell and is kept from
 # repair by dont_touch.
-set always_size 16
+set always_size $::env(ALWAYS_GATE_SIZE)
 
 proc clusters {insts size} {
     set count [llength $insts]
@@ -366,6 +366,26 @@ proc clear_driver {net} {
     }
 }
 
+# Within each half column the flops of one second-level gate follow each
+# other, so that a chain's neighbours mostly share a gate and its leaf
+# tree, and the shift path between them needs no hold buffer.
+proc by_gate {entries direction} {
+    set clusters {}
+    foreach entry $entries {
+        dict lappend clusters [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set ranked {}
+    dict for {net cluster} $clusters {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $cluster { lindex $entry 2 }]] / [llength $cluster]}]
+        lappend ranked [list $mean [lsort -real $direction -index 2 $cluster]]
+    }
+    set order {}
+    foreach item [lsort -real $direction -index 0 $ranked] {
+        lappend order {*}[lindex $item 1]
+    }
+    return $order
+}
+
 set chain_file [open $flow_dir/scan_chains.txt w]
 set lengths    {}
 foreach group {0 1 2 3} {
@@ -379,8 +399,8 @@ foreach group {0 1 2 3} {
         incr start $count
 
         set half  [expr {$count / 2}]
-        set up    [lsort -real -index 2 [lrange $cells 0 [expr {$half - 1}]]]
-        set down  [lsort -real -decreasing -index 2 [lrange $cells $half end]]
+        set up    [by_gate [lrange $cells 0 [expr {$half - 1}]] -increasing]
+        set down  [by_gate [lrange $cells $half end] -decreasing]
         set order [concat $up $down]
         while {[is_first_stage [[lindex $order end 0] getName]]} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
