@@ -78,7 +78,8 @@ export ALWAYS_GATE_SIZE
 # at each cluster of sinks
 CTS_ROOT_BUFFER ?=
 CTS_SINK_BUFFER ?=
-export CTS_ROOT_BUFFER CTS_SINK_BUFFER
+MACRO_LEAD_PS   ?=
+export CTS_ROOT_BUFFER CTS_SINK_BUFFER MACRO_LEAD_PS
 
 $(F)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS) $(SYNTH_SDC) tools/tools.mk,$(SYNTH_VERSION) WALK_ENTRIES=$(WALK_ENTRIES)$(if $(CLOCK_GATE_MIN_BITS), CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)))
@@ -123,7 +124,7 @@ $(F)/3_place.odb: $(F)/3_place.stamp
 	$(call pnr,$(PLACE_TCL),3_place)
 
 $(F)/4_cts.stamp: $(F)/3_place.odb FORCE
-	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(CTS_INPUTS) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS)$(if $(CTS_SINK_BUFFER), CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)))
+	$(call stamp,$(F)/3_place.odb flow/setup.tcl flow/clock.tcl $(CTS_TCL) $(CTS_INPUTS) $(FLOW_SDC),$(PNR_VERSION) $(CTS_SKEW_OPTIONS)$(if $(CTS_SINK_BUFFER), CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) MACRO_LEAD_PS=$(MACRO_LEAD_PS)))
 $(F)/4_cts.odb: $(F)/4_cts.stamp
 	$(call pnr,$(CTS_TCL),4_cts)
 

@@ -36,6 +36,10 @@ LP_ALWAYS_SIZE   = 16
 LP_ROOT_BUFFER   = BUFx6f_ASAP7_75t_SL
 LP_SINK_BUFFER   = BUFx12f_ASAP7_75t_SL
 
+# The macro branch's target at the tree stage, ahead of the registers' mean
+# arrival by this many ps
+LP_MACRO_LEAD    = 30
+
 # Drop check as for the grade: 4.5 mW a macro read every cycle and 0.45 mW
 # idle, activity from the whole workload run at 1.111 ns.
 LP_IR_OPTIONS    = --active-mw 4.5 --idle-mw 0.45 --shift-macro-mw 4.5
@@ -49,6 +53,7 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS)
           CHECK_DIR=$(LP_CHECK_DIR) SIGNOFF_CONFIG=$(LP_CONFIG) SYNTH_SCRIPT=$(SYNTH_LP_SCRIPT) \
           SYNTH_INPUTS=$(LP_GATE_EXCEPT) CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) CLOCK_GATE_EXCEPT=$(LP_GATE_EXCEPT) \
           ALWAYS_GATE_SIZE=$(LP_ALWAYS_SIZE) CTS_ROOT_BUFFER=$(LP_ROOT_BUFFER) CTS_SINK_BUFFER=$(LP_SINK_BUFFER) \
+          MACRO_LEAD_PS=$(LP_MACRO_LEAD) \
           SYNTH_SDC=constraints/diver_mmu_f900_flow.sdc FLOW_SDC=constraints/diver_mmu_f900_flow.sdc \
           FUNC_SDC=constraints/diver_mmu_f900_func.sdc SHIFT_SDC=constraints/diver_mmu_f900_shift.sdc \
           RTL_FILES="$(LP_RTL_FILES)" \
@@ -63,7 +68,7 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS)
           SIGNOFF_OUT=$(LP_SIGNOFF_OUT) EARLY_OUT=$(LP_EARLY_OUT) \
           VIEW_LEF_REFERENCE=$(ECO_VIEWS)/$(DESIGN_TOP).lef
 
-.PHONY: lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-flow lp-views lp-signoff lp-release lp-ir \
+.PHONY: lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-flow lp-views lp-signoff lp-release lp-ir lp-clock \
         lp-checks lp-equiv lp-bench lp-design lp-early lp-picture lp-path-classes lp-port-figures
 
 # ----------------------------------------------------------------------------
@@ -151,9 +156,13 @@ lp-early: lp-sources
 lp-checks: lp-views eco-views
 	VIEW_SDC_PER_CORNER=1 $(LP_MAKE) -k checks views-check
 
-# The drop check alone, both workloads and the every-cycle variant
+# The drop check alone, both workloads and the every-cycle variant, and the
+# clock check alone
 lp-ir: lp-views
 	$(LP_MAKE) -k check-ir check-ir-every-cycle
+
+lp-clock: lp-views
+	$(LP_MAKE) check-clock-tree
 
 lp-equiv: lp-views
 	$(LP_MAKE) equiv STAGE=6_final

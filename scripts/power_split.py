@@ -178,6 +178,9 @@ def main():
                         help="folder of the macros' Liberty")
     parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the workload")
     parser.add_argument("--clock",     default="clk", help="core clock port")
+    parser.add_argument("--macro-edges", choices=["every", "enabled"], default="every",
+                        help="edges at the macros' clock pins: every core edge (ungated macros), or only "
+                             "those where the chip enable is high (a clock gate at each macro)")
     args = parser.parse_args()
 
     try:
@@ -187,8 +190,10 @@ def main():
         duties  = macro_duties(args.drop_log)
         network = clock_network(cells, args.clock)
 
-        # Macros from their Liberty. Each clock pin is taken to see every core
-        # edge, which holds only where no gate drives it, as in the grade.
+        # Macros from their Liberty. Each clock pin sees every core edge where
+        # no gate drives it, as in the grade. Behind a macro gate it sees only
+        # the edges of its chip enable, whose duty the drop check prints.
+        duty_of = {name.replace("\\", ""): duty for name, duty, _ in duties}
         masters = {}
         for instance, (master, _) in cells.items():
             if MACRO.match(master):
@@ -201,7 +206,14 @@ def main():
         for master in sorted(masters):
             rise, fall, leakage = macro_liberty(os.path.join(args.liberty, f"{master}.lib"))
             count = len(masters[master])
-            power = count * (rise + fall) / args.period_ns
+            if args.macro_edges == "every":
+                edges = count
+            else:
+                missing = [name for name in masters[master] if name.replace("\\", "") not in duty_of]
+                if missing:
+                    raise SplitError(f"{args.drop_log}: no IR_MACRO duty for {missing[0]}")
+                edges = sum(duty_of[name.replace("\\", "")] for name in masters[master])
+            power = edges * (rise + fall) / args.period_ns
             clock_pins    += power
             macro_leakage += count * leakage
             print(f"{master:<18} {count:5d} {rise:8.3f} {fall:8.3f} {power:8.3f} {count * leakage:8.3f}")

@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
     [$buffer findITerm Y] connect $net
     if {[gate_kind $inst] eq "macro"} {
         lassign [dict get $macro_side [$inst getName]] edge side y
-        place_centred $buffer [expr {$edge + $side * 1.5}] [expr {$y - 2.0}]
+        place_centred $buffer [expr {$edge + $side * 1.5}] [expr {$y - 10.0}]
     } else {
         place_centred $buffer {*}[centroid $insts]
     }
@@ -296,7 +296,7 @@ foreach channel $channels {
         $pin connect $leaf_net
     }
     place_at $foot $x [expr {$row_bottom + 3.0}]
-    place_at $leaf $x [expr {$y - 3.0}]
+    place_at $leaf $x [expr {$y - 8.0}]
     lappend branch_nets $trunk_net $leaf_net
     incr index
 }
@@ -313,14 +313,16 @@ foreach net $branch_nets {
 }
 
 # The branch starts at the clock port and is shorter than the register
-# tree. Delay stages ahead of its root bring the macros to 20 ps before the
-# registers' mean, which keeps the macros' 50 ps hold and the compare stage
-# easy while staying well within the skew limit.
+# tree. Delay stages ahead of its root bring the macros to MACRO_LEAD_PS
+# before the registers' mean, which keeps the macros' 50 ps hold and the
+# compare stage easy while staying well within the skew limit. The second
+# gate level delays the registers more after routing than this estimate
+# shows, so the release asks for more than the grade's 20 ps.
 set macro_names  {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_names "[$inst getName]/clk" }
 }
-set target       [expr {$register_mean - 20.0}]
+set target       [expr {$register_mean - $::env(MACRO_LEAD_PS)}]
 set branch_input $branch_root
 set stages       0
 estimate_parasitics -placement
