@@ -519,12 +519,14 @@ RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 # From a clean checkout: every configuration's layout and views, one after
 # the other (1.0, ECO 1 on 1.0's final database, the 900 MHz grade, release
 # 1.3), then the released databases against their recorded sums, then the
-# four sign-off runs side by side, each followed by the project's checks,
-# the checks of the views and the proof of the final netlist. Each run has
-# its own thread count, so that together they stay within the cores. All
-# run before the target fails.
-SIGNOFF_SIDE_JOBS ?= 4
-SIGNOFF_BASE_JOBS ?= 3
+# four sign-off runs, each followed by the project's checks, the checks of
+# the views and the proof of the final netlist. Two run at a time, since
+# four together outgrew the memory (a sign-off run takes up to 11 GB), and
+# each has its own thread count, so that together they stay within the
+# cores. All run before the target fails.
+SIGNOFF_SIDE_RUNS ?= 2
+SIGNOFF_SIDE_JOBS ?= 6
+SIGNOFF_BASE_JOBS ?= 6
 
 signoff:
 	$(MAKE) views
@@ -533,7 +535,7 @@ signoff:
 	$(MAKE) lp-views
 	@status=0; \
 	$(MAKE) check-sums || status=1; \
-	$(MAKE) -j 4 -k signoff-base signoff-eco1 f900-signoff lp-signoff \
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k signoff-base signoff-eco1 f900-signoff lp-signoff \
 	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) THREADS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	exit $$status
 
@@ -549,9 +551,9 @@ signoff-eco1:
 	$(MAKE) -k eco-checks eco-equiv THREADS=$(SIGNOFF_BASE_JOBS) || status=1; \
 	exit $$status
 
-# The release bars of the four on the same build, side by side
+# The release bars of the four on the same build, two at a time
 release:
-	$(MAKE) -j 4 -k release-base release-eco1 f900-release lp-release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k release-base release-eco1 f900-release lp-release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
 
 release-base:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BASE_JOBS) --release --out $(RELEASE_OUT)
