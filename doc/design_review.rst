@@ -638,3 +638,114 @@ The lesser points are listed below. All are low.
        its own make targets for its flow and its sign-off.
      - make f900-views, f900-signoff, f900-release.
      - done; make signoff took 101 min 42 s in signoff-r10
+
+9. Release 1.3, power recovery of the grade
+===========================================
+
+The power recovery of release 1.3 (specification, section 14) was reviewed
+against the requirements, the grade's RTL, scan and clock-tree stages, clock
+check and power records, by working cases through them. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 28 16 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - LP-01
+     - high
+     - Gated registers get one more gate level, about 40 ps, and ungated
+       pipeline registers and the macros do not. The grade already uses
+       62.6 ps of the 80 ps skew with the macros early, so the spread would
+       reach about 100 ps, and paths from a gated launch register to an
+       ungated capture register lose the gate's delay against +19.9 ps of
+       setup slack.
+     - Equal gate depth. Every scan flop sits behind its group gate and
+       exactly one second-level gate, functional or always enabled
+       (dont_touch). Each macro's gate is the last cell of the macro
+       branch, at its clock pin, with the branch retuned to its lead. The
+       clock-tree stage reports insertion and skew by kind of sink and stops
+       before routing above 70 ps.
+     - Clock check on the final database; the tree stage's report by kind
+       of sink (4_cts_sinks.rpt), seen to stop on a lowered bound
+       (selftest-cts-skew-stop); setup by path class against the grade.
+     - passed, signoff-r12 (skew 74.2 ps at SS on the final layout, 65.9 ps at the tree stage; setup +6.4 ps at SS, by class in runs/signoff-r12.rst)
+   * - LP-02
+     - high
+     - Synthesis feeds each inferred gate from its module's group clock, and
+       placement then assigns registers to groups by region. If only gates
+       whose registers span groups were copied, a bank that lands in
+       another region would shift on the wrong group's edge, and the
+       grade's per-flop reconnection would tie such flops straight to their
+       region's group gate, bypassing the functional gate.
+     - The scan stage feeds every second-level gate, copied or not, from the
+       gate of its registers' group, copies a gate whose registers span
+       groups (one copy a group, placed among them), and never reconnects a
+       flop behind a second-level gate.
+     - Shift simulation of all 16 chains on the final netlist; the scan
+       check's rotation and capture; the locked testbench on both netlists.
+     - passed, signoff-r12 (16 chains, rotation 0-1-2-3, capture in all groups; bench and gatesim)
+   * - LP-03
+     - high
+     - A configuration register bank behind a functional gate under the
+       divider gate is not seen as divided, since its clock net is no longer
+       the divider gate's output. Grouped by position and fed from a core_clk
+       group gate, AXI4-Lite write data would be captured on a core edge.
+     - A register is divided if its clock comes from the divider gate
+       through any gate. Every divided register stays in group 2, and a gate
+       fed from the divider gate is never copied or fed from a core_clk gate.
+     - The crossings and constrained checks of sign-off; the cfg runs of the
+       locked testbench on both netlists; the count of divided registers
+       against the grade's in the placement log.
+     - passed, signoff-r12 (295 divided registers, as in the grade)
+   * - LP-04
+     - medium
+     - With the macro gates in the RTL no macro clock pin is left on the
+       clock port net, so the macro branch of the grade's tree stage finds no
+       channel and its root placement divides by zero. Its gate placement
+       would also put each macro gate at its macro's centre, and a gate with
+       one sink may get no tree.
+     - The release's tree stage takes the macro gates' clock pins off the
+       port net and builds the branch to them, places each gate beside its
+       macro's clock pin, and buffers every gated net of ten sinks or fewer.
+     - The clocks check of sign-off; the clock check's macro arrivals
+       against the grade's.
+     - passed, signoff-r12 (macros 48.2 to 59.9 ps ahead of the registers' mean at SS, the grade's 41.5 to 54.5 ps)
+   * - LP-05
+     - medium
+     - The plan's first power split counted the macros' 1.29 mW of leakage
+       twice and overstated their other pins, so its rows summed to 53.1 mW,
+       not 51.65 mW, and its leakage row read as cell leakage.
+     - The split takes the macros, tree and leakage from sign-off's power and
+       the rest from the drop check's instance power, with the macros'
+       leakage listed as fixed.
+     - Power by part before (runs/lp-01.rst) and after (runs/lp-02.rst),
+       each summing to its sign-off figure.
+     - passed, lp-01 and signoff-r12 (51.65 and 38.31 mW)
+
+The lesser points are listed below. All are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - ID
+     - Point and fix
+     - Covered by
+     - Status
+   * - LP-L1
+     - tools/synth.tcl bars every clock gate cell, and 1.0, 1.1 and 1.2 read
+       it. Synthesis with gates is a script of its own in tools/.
+     - tools/synth_lp.tcl; the recorded sums of 1.0, 1.1 and 1.2.
+     - passed, signoff-r12 (8 of 8 sums equal)
+   * - LP-L2
+     - Guest requests are 29% of the workload's hot pages, so the
+       host-cache macro saves less than its whole clock-pin power. Its gate
+       opens at 15.8% of edges in the whole workload run.
+     - Macro duties of runs/lp-01.rst.
+     - measured, lp-01

@@ -618,3 +618,61 @@ the drop stays 3% of the supply at 1.25 times the power of each workload, and
 the grade meets it with 2.52% in hit-and-fill, 2.68% in scan shift and 2.75%
 with every group-cache macro read in every cycle, on a grid with more M8 below
 the macro row than release 1.1's. Its M9 straps and bump feed points are 1.1's.
+
+11. Release 1.3, power recovery of the grade
+=============================================
+
+Release 1.3 adds clock gates to the 900 MHz grade (Diver-MMU Segment and
+Page Translation, section 14). It behaves as the grade at every port, cycle
+for cycle, at the same clocks and with the budgets of section 10.1, and it
+takes the same slot: its abstract has release 1.1's outline, pins and M9
+supply straps under the same bumps, which check-view-lef compares with 1.1's
+abstract in sign-off run signoff-r12. make lp-views writes its views into
+build/lp/views, the files of section 8.1 with each mode's constraints at SS,
+TT and FF.
+
+11.1 Clock insertion
+--------------------
+
+Every register of release 1.3 sits one clock gate deeper than in the grade,
+so the registers' clocks arrive later. The figures below come from the clock
+check of signoff-r12 on the extracted final layouts of the grade and of
+release 1.3.
+
+===============================================  ==================  ==================
+Figure                                           Grade               Release 1.3
+===============================================  ==================  ==================
+insertion, registers and macros, SS              168.0 to 230.6 ps   201.1 to 275.3 ps
+insertion, registers behind the divider, SS      229.9 to 232.8 ps   261.6 to 270.7 ps
+insertion, registers and macros, FF              105.4 to 146.9 ps   120.5 to 160.8 ps
+skew within core_clk, SS                         62.6 ps             74.2 ps
+registers' mean arrival, SS / FF                 222.5 / 137.0 ps    261.0 / 149.9 ps
+===============================================  ==================  ==================
+
+The port budgets count from the registers' mean arrival, as in section 4, so
+the chip's tree must reach the load-store and L2 interfaces about 39 ps later
+at SS and 13 ps later at FF than for the grade. Each corner's handed-off
+constraints name their own reference register, and check-view-timing reads
+them within 0.00 ps of the mode's constraints, with the models within 4.6 ps
+of the layout at the ports.
+
+11.2 Power
+----------
+
+The figures below are the sign-off command's, at TT, from the whole
+hit-and-fill workload run at 1.111 ns on the final netlist with its
+extracted parasitics, in sign-off run signoff-r12.
+
+=======================  ===========  ===========  ========
+Figure, TT               Grade        1.3          Change
+=======================  ===========  ===========  ========
+total power              51.65 mW     38.31 mW     -25.8%
+macros                   25.74 mW     18.80 mW     -27.0%
+clock tree and gates     6.19 mW      5.45 mW      -12.0%
+leakage                  1.33 mW      1.34 mW      +0.9%
+SLVT cells               1,787        1,801
+=======================  ===========  ===========  ========
+
+The chip's power plan can take 13.3 mW less for the block than for the
+grade. The block's drop stays within 3% of the supply at 1.25 times the
+power of each workload.

@@ -798,3 +798,111 @@ take 7,816 um2, which with the macros' 12,313 um2
 fills 53.4% of the 37,683 um2 core, against 52.9% for release 1.0. The grade's
 floorplan check holds the first floorplan to this figure within 1%, and global
 routing shows whether the layout routes at it.
+
+14. Release 1.3, power recovery
+===============================
+
+Release 1.3 is the 900 MHz grade with clock gates in front of the macros and
+the register banks. Every port behaves as in release 1.2, cycle for cycle, at
+the same clocks and port budgets (section 13), and the block keeps release
+1.1's outline, pins, macro places, M9 straps and bumps, so its abstract equals
+release 1.1's. Its RTL is the grade's with the macro gates of section 14.1
+added.
+
+14.1 Macro clock gates
+----------------------
+
+Each of the ten macros takes its clock through a clock gate of its own, an
+instance of the project's clock-gate wrapper in the macro's wrapper
+(diver_mmu_sram_256x128, diver_mmu_sram_256x34 and diver_mmu_sram_256x64).
+The gate's enable is the macro's chip enable for the coming edge: the BIST
+chip enable while BIST is active, else the read or write of the lookup, the
+fill or the host walk, all launched by registers. A macro holds its contents
+and its output while its chip enable is low, so it sees no change. Every chip
+enable is low in scan shift (section 12), so the gates have no test enable,
+and the macros take no edge while the chains shift. An assertion of the RTL,
+which synthesis leaves out, fails if the gated clock does not rise at an edge
+where the chip enable is high.
+
+14.2 Register clock gates
+-------------------------
+
+Synthesis replaces the hold multiplexers of every bank of at least 8
+registers that share an enable by a clock gate (ICGx2_ASAP7_75t_R), and each
+gate's test enable is scan_en. Two banks that load in nearly every cycle of
+the workload keep their multiplexers: u_pipeline.steer and the walk queue's
+replay candidate with its index and read. The release's synthesis gives the
+counts below.
+
+===========================================  ==========
+Registers                                    Count
+===========================================  ==========
+every register                               11,143
+behind a register clock gate (572 gates)     6,424
+with an enable, left ungated                 2,655
+without an enable                            2,064
+===========================================  ==========
+
+14.3 Gate levels, groups and divided registers
+----------------------------------------------
+
+Every scan flop sits behind its group gate and exactly one more gate, so
+gated and ungated registers stand at the same depth in the clock tree. The
+second gate is the register's functional gate, or an always-enabled gate
+(enable tied high, kept from optimization) shared by about 16 ungated
+registers in one place. The three test-control registers stay on clk.
+
+The groups are regions of equal register count, formed after the first
+placement as in release 1.0. Every second-level gate is then fed by the gate
+of its registers' group, and a functional gate whose registers lie in
+several groups is copied, one copy for each group, placed among its
+registers. A register is divided if its clock comes from the divider gate
+through any gate. Every divided register stays in group 2, behind the
+divider gate and its own second-level gate, and no gate under the divider
+gate is copied or fed from a core_clk gate. The divided registers have three
+gate levels.
+
+Each functional gate opens for its registers' edges in scan shift and
+capture through scan_en and its functional enable, so shift, capture and the
+rotation of the groups are those of section 12. The chains are stitched by
+place within each group, with the registers of one second-level gate next to
+each other.
+
+14.4 Clock tree
+---------------
+
+Each macro's gate is the last cell of the macro branch and stands beside
+the macro's clock pin, with a buffer on its output. Every other gated net of
+ten sinks or fewer also has a buffer. Insertion stays within 350 ps (420 ps
+through the divider gate) and skew within 80 ps, as in section 13.3, and the
+macros keep their lead on the registers.
+
+14.5 Power
+----------
+
+The power of release 1.3 at TT on the whole hit-and-fill workload run at
+1.111 ns is given below against the grade's, by part, as the project's
+records split it from sign-off run signoff-r12 (runs/lp-01.rst and
+runs/signoff-r12.rst).
+
+==============================  ==========  ============
+Part, mW at TT                  Grade       Release 1.3
+==============================  ==========  ============
+macros, clock pins              24.21       17.12
+macros, leakage and other pins  1.52        1.68
+flip-flops                      13.17       7.40
+clock tree and gates            6.18        5.41
+logic and buffers               6.52        6.64
+cell leakage                    0.04        0.06
+total                           51.65       38.31
+==============================  ==========  ============
+
+The nine group-cache macros are enabled at 76.8% of the core edges of the run
+and the host-cache macro at 15.8%, so the macro gates take 7.1 mW off the
+macros' clock pins. The register gates open at 1.7% of the edges in the
+bit-weighted mean, and the flip-flops draw 5.8 mW less. The always-enabled
+gates pass every edge and draw 0.5 mW of the tree's row.
+
+The static drop is checked as for the grade (section 13.4), each workload
+within 3% of the supply at 1.25 times its power, and the release aims at the
+grade's figures or below.

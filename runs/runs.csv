@@ -72,3 +72,10 @@ signoff-r11,79aed15,signoff,19.9,0,13.2,0,0,8633,make signoff from a clean check
 ci-r12,79aed15,ci,,,,,,,.ci/run on a clean clone while make release ran: 9 of 9 steps pass in 407 s
 release-r11,79aed15,release,,,,,,,make release on signoff-r11's build in 48 min 56 s: diver_mmu PASS 29 passed; diver_mmu_eco1 PASS 30 passed; diver_mmu_f900 PASS 29 passed
 ci-r13,6143d0a,ci,,,,,,,.ci/run on a clean clone of the release commit (tag v1.2) with nothing else running: 9 of 9 steps pass in 304 s
+lp-base-01,5706143,views,,,,,,,grade rebuilt from 79aed15's design files on an empty build folder; 1.0's and 1.1's five sums equal; grade's netlist DEF and GDS sums recorded (runs/lp-01.rst)
+lp-power-01,bca2072,power,,,,,,,grade's power by part at TT: macros' clock pins 24.21 mW; flops 13.17; tree 6.18; logic 6.52; macros' other 1.52; leakage 0.04 (runs/lp-01.rst)
+lp-r1,bca2072,signoff,18.4,0,9.6,,0,8267,first layout of release 1.3 (603 gates; BUFx16f roots; chains by height): every check but record; power 39.97 mW
+lp-trials,6ffa82f,ir,,,,,,,scratch layouts varying bank width; always-enabled group; root and sink buffers; chain order; macro gate place and lead; shift drop 2.685 to 2.693% (runs/lp-02.rst)
+lp-r2,8a08a02,signoff,14.4,0,13.5,,0,7994,m8_16 layout: every check but record; power 38.26 mW; drop 2.40% hit and fill 2.685% shift 2.730% every cycle
+signoff-r12,a9e96e8,signoff,6.4,0,13.7,,0,,make signoff on a clean clone in 71 min 16 s: four configurations SIGNOFF PASS (28 29 28 28 passed); 8 of 8 sums; every project check passes; release 1.3 at 38.31 mW
+ci-r14,a9e96e8,ci,,,,,,,.ci/run on a clean clone: 10 of 10 steps pass in 372 s (lp-bench added)

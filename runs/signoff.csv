@@ -44,3 +44,18 @@ diver_mmu_f900,setup_slack_ns,0.019913
 diver_mmu_f900,synth_cells,48271
 diver_mmu_f900,timed_endpoints,58512
 diver_mmu_f900,wire_length_um,587690
+diver_mmu_lp,bench_hit_latency_cycles,9
+diver_mmu_lp,bench_hit_throughput_pct,100
+diver_mmu_lp,cell_area_um2,7995.09
+diver_mmu_lp,core_area_um2,37682.9
+diver_mmu_lp,die_area_um2,39413.4
+diver_mmu_lp,excepted_endpoints,24
+diver_mmu_lp,exceptions,8
+diver_mmu_lp,hold_slack_ns,0.013658
+diver_mmu_lp,max_delays_ns,3.611
+diver_mmu_lp,period_ns,1.111
+diver_mmu_lp,power_mw,38.3053
+diver_mmu_lp,setup_slack_ns,0.006401
+diver_mmu_lp,synth_cells,38463
+diver_mmu_lp,timed_endpoints,60762
+diver_mmu_lp,wire_length_um,532846
