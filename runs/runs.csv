@@ -79,3 +79,4 @@ lp-trials,6ffa82f,ir,,,,,,,scratch layouts varying bank width; always-enabled gr
 lp-r2,8a08a02,signoff,14.4,0,13.5,,0,7994,m8_16 layout: every check but record; power 38.26 mW; drop 2.40% hit and fill 2.685% shift 2.730% every cycle
 signoff-r12,a9e96e8,signoff,6.4,0,13.7,,0,,make signoff on a clean clone in 71 min 16 s: four configurations SIGNOFF PASS (28 29 28 28 passed); 8 of 8 sums; every project check passes; release 1.3 at 38.31 mW
 ci-r14,a9e96e8,ci,,,,,,,.ci/run on a clean clone: 10 of 10 steps pass in 372 s (lp-bench added)
+release-r12,a9e96e8,release,,,,,,,make release on signoff-r12's build two at a time in 52 min 6 s: diver_mmu PASS 29; diver_mmu_eco1 PASS 30; diver_mmu_f900 PASS 29; diver_mmu_lp PASS 29
