@@ -13,6 +13,8 @@ SYNTH_SCRIPT   = tools/synth.tcl
 SYNTH_LP_SCRIPT = tools/synth_lp.tcl
 SYNTH          = gatesyn $(SYNTH_SCRIPT)
 SYNTH_VERSION  = $(shell gatesyn --version)
+# The summary line of the log: cells, registers, area and the clock
+SYNTH_SUMMARY_PATTERN = [FLOW-040]
 
 # ----------------------------------------------------------------------------
 # Place and route
