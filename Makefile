@@ -86,7 +86,7 @@ $(F)/1_synth.stamp: FORCE
 
 $(F)/1_synth.v: $(F)/1_synth.stamp
 	$(SYNTH) > $(F)/1_synth.log 2>&1 || { tail -20 $(F)/1_synth.log; exit 1; }
-	@grep -h "FLOW-040" $(F)/1_synth.log
+	@grep -h -F "$(SYNTH_SUMMARY_PATTERN)" $(F)/1_synth.log
 
 # One place-and-route session a stage: $(call pnr,SCRIPT,LOG)
 pnr = $(PNR) -log $(F)/$(2).log $(1) > /dev/null 2>&1 || { tail -30 $(F)/$(2).log; exit 1; }
@@ -561,7 +561,7 @@ release-base:
 release-eco1:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_BASE_JOBS) --release --out $(ECO_RELEASE_OUT)
 
-# The released databases of 1.0, 1.1 and 1.2 against the sums recorded at
+# The released databases of 1.0 to 1.3 against the sums recorded at
 # their release
 .PHONY: check-sums
 check-sums:

@@ -656,7 +656,44 @@ constraints name their own reference register, and check-view-timing reads
 them within 0.00 ps of the mode's constraints, with the models within 4.6 ps
 of the layout at the ports.
 
-11.2 Power
+11.2 Port registers
+-------------------
+
+The clock arrival at the lsu\_ and l2\_ port registers of release 1.3 is
+listed below beside the grade's of section 10.2 (sign-off run signoff-r10).
+Release 1.3's figures come from run lp-ports-01, ``make lp-port-figures
+THREADS=4`` on the extracted final layout of release 1.3, whose netlist,
+final DEF and GDS carry the sums of sign-off run signoff-r12. Each arrival
+is taken midway between the early and the late arrival, as the budgets count
+it, and the limit of every late arrival is 350 ps.
+
+===============================================  ==================  ==================
+Figure                                           Grade               Release 1.3
+===============================================  ==================  ==================
+lsu\_ port registers, mean arrival, SS           205.3 ps            237.7 ps
+lsu\_ port registers, earliest to latest, SS                         232.2 to 245.8 ps
+lsu\_ port registers, latest late arrival, SS    227.5 ps            267.6 ps
+l2\_ port registers, mean arrival, SS            205.1 ps            240.5 ps
+l2\_ port registers, earliest to latest, SS                          231.7 to 245.7 ps
+l2\_ port registers, latest late arrival, SS     226.5 ps            267.5 ps
+lsu\_ and l2\_ port registers, mean arrival, FF  127.0 and 127.8 ps  138.8 and 140.6 ps
+lsu\_ and l2\_ port registers, latest late, FF                        153.9 and 154.1 ps
+registers of core_clk, mean arrival, SS / FF     205.3 / 127.1 ps    240.3 / 138.9 ps
+===============================================  ==================  ==================
+
+The run counts 254 lsu\_ and 321 l2\_ port registers in func mode, as
+release 1.1 does, and one fewer of each in shift mode. Shift mode gives the
+same arrivals as func mode. The func budgets count from
+u_pipeline.stage2[1] at SS (219.8 to 260.8 ps) and from
+u_walk_queue.g_entry[5].u_entry.replay_pass at FF (128.0 to 149.8 ps), each
+beside the mean of the core_clk registers in the last row. By that mean the
+chip's tree must reach the load-store and L2 interfaces 35.0 ps later at SS
+and 11.8 ps later at FF than for the grade. The 39 ps and 13 ps of section
+11.1 rest on the clock check's own means, which are not the arrivals that
+the budgets count from. make f900-port-figures was not run again for this
+table.
+
+11.3 Power
 ----------
 
 The figures below are the sign-off command's, at TT, from the whole

@@ -22,8 +22,9 @@ lp-signoff`` then ran (section 7).
 ===========================
 
 Synthesis (tools/synth_lp.tcl) was run at several least bank widths on the
-release's sources, with nothing excepted. The table lists its SEQ-011
-summary and FLOW-040 cell count.
+release's sources, with nothing excepted. The table lists the gate counts
+of the clock-gate summary in the synthesis log and the cell count of the
+synthesis summary.
 
 =========  =======  ===========  =================  ==========
 Least      Gates    Gated bits   Bits left in       Cells
@@ -400,4 +401,5 @@ lp-r2's 38.26 mW.
 The trials ran the drop check alone, not sign-off, and only lead30 and low30
 had sign-off's slack checked (both passed, low30 also electrical). The drop in shift stays
 open (section 6). Synthesis gives no reason for 1,876 registers with an
-enable that it left ungated (tools/gating_report.py).
+enable that it left ungated (tools/gating_report.py). runs/lp-03.rst sorts
+them by cause.
