@@ -117,6 +117,11 @@ cp -R "$synth_dir/stages" "$work/in/stages"
 write_job() {
     sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$lib_list|" -e "s|@THREADS@|$threads|" \
         -e "s|@BUDGET@|$budget|" "$tools_dir/$1.yaml" > "$work/$1.yaml"
+    # EQUIV_NO_GUESS=1: the layout job stops at any register it would pair
+    # or drop by default, so a spare flop left under its own name fails
+    if [ "$1" = equiv_layout ] && [ "${EQUIV_NO_GUESS:-0}" = 1 ]; then
+        echo "no_guess: true" >> "$work/$1.yaml"
+    fi
 }
 
 # Only exit 0 passes. A real fault can end as 2 (no answer), so 2 fails

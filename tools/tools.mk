@@ -37,6 +37,10 @@ SIM_VERSION    = $(shell poppy --version)
 EQUIV          = sh tools/equiv.sh
 EQUIV_VERSION  = $(shell eqcheck --version)
 export EQUIV_BUDGET ?= 900
+# The lines of equiv.sh that give each job's result: the RTL job passed, and
+# the layout job's line whatever its end
+EQUIV_RTL_PASSED  = ^eqcheck equiv_rtl: exit 0
+EQUIV_LAYOUT_LINE = eqcheck equiv_layout
 
 # ----------------------------------------------------------------------------
 # Commands that the flow needs on the path
