@@ -721,3 +721,23 @@ endif
 ifneq ($(FLOW_DIR),$(LP_FLOW))
 -include lp/stages.mk
 endif
+
+# ============================================================================
+# Release 1.4: spare cells in release 1.3, and ECO 2 on them
+# ============================================================================
+
+SPARE_FLOW = build/spare/flow
+ECO2_FLOW  = build/eco2/flow
+
+ifeq ($(FLOW_DIR),$(SPARE_FLOW))
+ifneq ($(PLACE_TCL),spare/flow/place.tcl)
+$(error $(SPARE_FLOW) holds release 1.4's base: use its make spare- targets)
+endif
+endif
+
+ifneq ($(FLOW_DIR),$(SPARE_FLOW))
+ifneq ($(FLOW_DIR),$(ECO2_FLOW))
+-include spare/stages.mk
+-include eco/eco2/stages.mk
+endif
+endif
