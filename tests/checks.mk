@@ -60,7 +60,8 @@ selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selfte
 
 # And those built from the flow's own results
 selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
-          selftest-view-outside selftest-workload-whole selftest-macro-gate selftest-cts-skew-stop
+          selftest-view-outside selftest-workload-whole selftest-macro-gate selftest-cts-skew-stop \
+          selftest-read-kind-mutants
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -307,3 +308,9 @@ selftest-view-outside: $(FINAL_NETLIST)
 	    VIEW_MODES=func VIEW_CORNERS=slow VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_DIR=$(VIEW_OUTSIDE) \
 	    VIEW_SDC_FUNC=constraints/diver_mmu_func.sdc VIEW_SDC_SHIFT=constraints/diver_mmu_shift.sdc \
 	    VIEW_OUT=$(SELFTEST_DIR)/view_outside/out $(LAYOUT_SHELL) -no_init scripts/check_view_timing.tcl)
+
+# The READ_KIND mutants on release 1.3's sources, which have no READ_KIND:
+# no edit applies, and the script must fail on it
+selftest-read-kind-mutants: $(LP_SOURCES)/sources.done
+	$(call expect_fail,read_kind_mutants_unpatched,"changed 0 lines", \
+	    bash scripts/read_kind_mutants.sh $(LP_SOURCES) $(SELFTEST_DIR)/read_kind_mutants)
