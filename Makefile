@@ -478,7 +478,8 @@ port-figures: $(F)/6_views.done
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one fails, and the last line counts them.
-CI_STEPS = bench eco-bench f900-design lp-bench place flow-check equiv early check-floorplan selftest-quick
+CI_STEPS = bench eco-bench f900-design lp-bench spare-design eco2-bench eco2-read-kind-mutants \
+           place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:
@@ -518,8 +519,9 @@ RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 .PHONY: signoff release model signoff-base signoff-eco1 release-base release-eco1
 # From a clean checkout: every configuration's layout and views, one after
 # the other (1.0, ECO 1 on 1.0's final database, the 900 MHz grade, release
-# 1.3), then the released databases against their recorded sums, then the
-# four sign-off runs, each followed by the project's checks, the checks of
+# 1.3, release 1.4's base with spare cells, ECO 2 on the base's final
+# database), then the released databases against their recorded sums, then
+# the six sign-off runs, each followed by the project's checks, the checks of
 # the views and the proof of the final netlist. Two run at a time, since
 # four together outgrew the memory (a sign-off run takes up to 11 GB), and
 # each has its own thread count, so that together they stay within the
@@ -533,9 +535,11 @@ signoff:
 	$(MAKE) eco-views
 	$(MAKE) f900-views
 	$(MAKE) lp-views
+	$(MAKE) spare-views
+	$(MAKE) eco2-views
 	@status=0; \
 	$(MAKE) check-sums || status=1; \
-	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k signoff-base signoff-eco1 f900-signoff lp-signoff \
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k signoff-base signoff-eco1 f900-signoff lp-signoff spare-signoff eco2-signoff \
 	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) THREADS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	exit $$status
 
@@ -551,9 +555,10 @@ signoff-eco1:
 	$(MAKE) -k eco-checks eco-equiv THREADS=$(SIGNOFF_BASE_JOBS) || status=1; \
 	exit $$status
 
-# The release bars of the four on the same build, two at a time
+# The release bars of the six on the same build, two at a time
 release:
-	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k release-base release-eco1 f900-release lp-release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k release-base release-eco1 f900-release lp-release spare-release eco2-release \
+	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
 
 release-base:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_BASE_JOBS) --release --out $(RELEASE_OUT)
