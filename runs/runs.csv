@@ -80,3 +80,5 @@ lp-r2,8a08a02,signoff,14.4,0,13.5,,0,7994,m8_16 layout: every check but record; 
 signoff-r12,a9e96e8,signoff,6.4,0,13.7,,0,,make signoff on a clean clone in 71 min 16 s: four configurations SIGNOFF PASS (28 29 28 28 passed); 8 of 8 sums; every project check passes; release 1.3 at 38.31 mW
 ci-r14,a9e96e8,ci,,,,,,,.ci/run on a clean clone: 10 of 10 steps pass in 372 s (lp-bench added)
 release-r12,a9e96e8,release,,,,,,,make release on signoff-r12's build two at a time in 52 min 6 s: diver_mmu PASS 29; diver_mmu_eco1 PASS 30; diver_mmu_f900 PASS 29; diver_mmu_lp PASS 29
+spare-01,95bf705,6_final,16.4,,8.6,0,0,8113.1,base with 748 spares: sign-off 28 pass and record missing; 38.495 mW; skew 66.2 ps; drop 2.686% shift and 2.730% every cycle at 1.25x; spare check and stripped proof pass (runs/spare-01.rst)
+eco2-01,75a5c86,eco2_1_change,15.7,,8.5,0,0,8113.1,ECO 2 from 19 spares: 38 nets changed and 50 rerouted; 0 cells added/removed/moved/resized; sign-off 29 pass and record missing; READ_KIND mutants 16 of 16 caught (runs/eco2-01.rst)
