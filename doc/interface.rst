@@ -244,7 +244,8 @@ Offset   Name                 Access  Reset  Effect of a write
 0x44     HOST_BASE_HI         RW      0      invalidation
 0x48     HOST_SIZE            RW      0      invalidation, size held to 0 to 36
 0x50     ERROR_ADDR_LO        RO      0      none, answers OKAY (1.1)
-0x54     ERROR_ADDR_HI        RO      0      none, answers OKAY (1.1)
+0x54     ERROR_ADDR_HI        RO      0      none, answers OKAY (1.1); bits 17:16
+                                             READ_KIND (1.4)
 =======  ===================  ======  =====  ==============================================
 
 A write to a register from 0x08 to 0x48 is an invalidation whatever its byte

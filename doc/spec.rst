@@ -352,7 +352,8 @@ Offset   Name                 Access  Fields
 0x48     HOST_SIZE            RW      5:0 log2 of the entry count, 0 to 36
 0x50     ERROR_ADDR_LO        RO      31:3 l2_araddr bits 31:3 of the recorded read,
                                       1:0 RRESP of its first failing beat (1.1)
-0x54     ERROR_ADDR_HI        RO      15:0 l2_araddr bits 47:32 of the recorded read (1.1)
+0x54     ERROR_ADDR_HI        RO      15:0 l2_araddr bits 47:32 of the recorded read (1.1),
+                                      17:16 READ_KIND of the recorded read (1.4)
 =======  ===================  ======  ======================================================
 
 A size written outside its range is stored as the nearest end of the range, judged
@@ -396,6 +397,13 @@ may not act, as the timing of writes there is not specified (section 9). The
 configuration reset clears the record, through its synchroniser in the core domain.
 The core reset does not, so software can read after a core reset what happened
 before it.
+
+From release 1.4, ERROR_ADDR_HI bits 17:16 give READ_KIND, the kind of the
+recorded read: 0 for a segment-table group, 1 for a page-table group, native or
+guest, and 2 for a host-table entry; 3 is not used. READ_KIND is taken and held
+with the address and RRESP, by the rules above, and the configuration reset clears
+it. Bits 31:18 read 0. A hypervisor needs the kind because a guest's page-table
+group is read at a host-translated address (section 15).
 
 Writes to ERROR_ADDR_LO and ERROR_ADDR_HI answer OKAY, change nothing and are not
 invalidations. The fault codes of section 7 and every other behaviour of release
@@ -906,3 +914,35 @@ gates pass every edge and draw 0.5 mW of the tree's row.
 The static drop is checked as for the grade (section 13.4), each workload
 within 3% of the supply at 1.25 times its power, and the release aims at the
 grade's figures or below.
+
+15. Release 1.4, spare cells and ECO 2
+======================================
+
+Release 1.4 lays release 1.3 out again with spare cells, as the base that goes to
+tape-out, and then adds READ_KIND (section 6.1) as ECO 2, a change of the metal
+and via layers alone on that base. Every other behaviour is release 1.3's, cycle
+for cycle, at the same clocks, port budgets and limits, in release 1.1's outline
+with its pins, macro places, M9 straps and bumps.
+
+15.1 Spare cells
+----------------
+
+The base holds 748 spare cells, about 2% of the logic cells, in clusters on a grid
+of about 18 um: inverters, buffers, NAND2, NOR2, AO22 (which stands in for the
+multiplexer that the cell library lacks), AOI22, OA21, XOR2, tie cells of both
+kinds and two scan flops a cluster. Three larger clusters lie beside the bus-error
+record, the AXI4-Lite read-data register and the walk queue's control. Spare gates
+have their inputs tied and their outputs open, and are kept from optimization;
+spare flops have D tied low and sit in their group's scan chains behind the
+group's clock gate, those beside the configuration registers under the divider's
+gate. The Diver-MMU Integration Notes give the plan for the chip's ECO process.
+
+15.2 ECO 2
+----------
+
+ECO 2 builds the two READ_KIND flops and their load logic, and the read-data term
+of bits 16 and 17, from spare cells of the record and read-data clusters. No cell
+is added, removed, moved or resized; only the nets whose pins change, and the
+neighbours that the router moves, are routed again, and M8, M9 and the supply grid
+stay as they are.
+
