@@ -749,3 +749,101 @@ The lesser points are listed below. All are low.
        opens at 15.8% of edges in the whole workload run.
      - Macro duties of runs/lp-01.rst.
      - measured, lp-01
+
+10. Release 1.4, spare cells and ECO 2
+======================================
+
+The spare cells of the base and ECO 2 (specification, section 15) were reviewed
+against the requirements, release 1.3's RTL patch, placement and clock-tree
+scripts, the ECO 1 patch, the project's proof set-up and the sign-off command's
+notes, by working cases through them. The status names the run; runs spare-01
+and eco2-01 are not the clean sign-off of release 1.4, which has not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 28 16 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - LR-01
+     - high
+     - With every spare dont_touch and the spare stage before stitching, the
+       placement script's clock reconnection, the tree builder and hold repair
+       stop on a dont_touch spare flop, as would ECO 2's reconnection.
+     - Spare gates dont_touch, spare flops not. A check after routing finds
+       every spare flop with D on its tie cell and in its chain. The ECO stage
+       takes dont_touch off each spare gate it uses.
+     - The base's stages through routing; scripts/check_spares.py on the final
+       database and its self-test; the ECO stage's log.
+     - passed, spare-01 (748 spares, 110 flops in chains) and eco2-01
+   * - LR-02
+     - high
+     - Moving spare pins onto existing nets alone leaves bits 17:16 of
+       ERROR_ADDR_HI at 0, since the read-data register's D cones of bits 16
+       and 17 hold no 0x54 term; and generated net names can't be queried.
+     - The stage moves those two D pins onto spare AO22 outputs that add the
+       new term to the old cone, and finds its nets through named register and
+       clock-gate pins.
+     - The patched bench's READ_KIND reads on the final netlist (gatesim of
+       the sign-off command); the proof against the patched RTL.
+     - passed, eco2-01
+   * - LR-03
+     - medium
+     - The mix named a 2-input multiplexer, which the kit lacks, and the
+       budget of 4 to 8 gates ignored the QN-only scan flop: 15 to 20 gates
+       with four AO22 are needed where a cluster held one.
+     - AO22 and a second inverter in place of the multiplexer; clusters of 24
+       beside the record, the read-data register and the walk queue.
+     - The spare report by kind and place; the ECO stage's list of spares
+       used.
+     - passed, spare-01 and eco2-01 (17 gates and 2 flops used)
+   * - LR-04
+     - medium
+     - The proof pairs registers one to one, but the base has spare flops that
+       synthesis lacks, and ECO 2's two READ_KIND flops keep spare names.
+     - A proof on a copy of the layout netlist with the unused spares deleted
+       and the used spare flops renamed; the database keeps the spare names.
+     - Both proofs, each seen to fail on a copy with one spare left in or one
+       rename missing.
+     - passed with both self-tests, spare-01 and eco2-01
+
+The lesser points are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 32 20
+
+   * - ID
+     - Point and fix
+     - Covered by
+     - Status
+   * - LR-L1
+     - ECO 2's patches stand in eco/eco2/.
+     - eco/eco2/rtl.patch and tb.patch, applied by make eco2-sources.
+     - done
+   * - LR-L2
+     - [frozen] keeps M8, V8 and M9 and a ceiling on nets_rerouted; skew and
+       insertion are measured again after ECO 2.
+     - [frozen] and goals of signoff/diver_mmu_eco2.toml; the clock check on
+       ECO 2's final database.
+     - passed, eco2-01 (50 nets rerouted against 102; skew 66.2 ps)
+   * - LR-L3
+     - Thin setup margin and the tree stage's stop; the shift drop rises with
+       the spare flops.
+     - The base's setup slack, tree stage and drop check.
+     - measured, spare-01: setup +16.4 ps; shift drop 2.686% against release
+       1.3's 2.685%, listed in signoff/pending
+   * - LR-L4
+     - The base needs its own placement script with the spare stage before
+       stitching; release 1.3's netlist, DEF and GDS join the recorded sums.
+     - spare/flow/place.tcl; runs/release_sums.txt.
+     - done; sums compared by make check-sums
+   * - LR-L5
+     - Tests of an error on a later beat and on a stale walk; mutants on the
+       READ_KIND logic.
+     - eco/eco2/tb.patch; scripts/read_kind_mutants.sh.
+     - passed, eco2-01 (16 of 16 mutants caught)

@@ -47,7 +47,10 @@ copy.
   four-state reset check PASS; the views' checks PASS.
 - Proof: the final netlist with the unused spares deleted and the two used
   spare flops renamed to the synthesised names, against the patched RTL,
-  with scan_en at 0 and no guessed register pairs: PASS.
+  with scan_en at 0 and no guessed register pairs: PASS. ``make
+  eco2-equiv-selftest``: the copy with the rename of READ_KIND[1] left out
+  fails the proof at the layout netlist, with the RTL against synthesis
+  passing, as it should.
 - Bench of the patched copy 15 of 15; coverage 99.24% of lines and 98.33%
   of branches (report.json of the function run); the sign-off command's
   mutants PASS with survivors 105 and 107, the open ones of release 1.0. READ_KIND mutants of scripts/read_kind_mutants.sh: 16 of 16
@@ -56,7 +59,7 @@ copy.
 4. Not run
 ==========
 
-``eco2-equiv-selftest``, ``eco2-picture``, ``eco2-clock``,
+``eco2-picture``, ``eco2-clock``,
 ``eco2-port-figures``, ``eco2-path-classes`` and ``eco2-release`` were not
 run on this build. Timing by class against release 1.3 and the port
 figures of both new configurations are therefore not given.
