@@ -713,3 +713,66 @@ SLVT cells               1,787        1,801
 The chip's power plan can take 13.3 mW less for the block than for the
 grade. The block's drop stays within 3% of the supply at 1.25 times the
 power of each workload.
+
+12. Release 1.4, spare cells and ECO 2
+======================================
+
+12.1 Spare plan for the chip's ECO process
+------------------------------------------
+
+The base of release 1.4 holds 748 spare cells in 55 clusters (run spare-01,
+runs/excerpts/spare-01_spare_report.txt, made by scripts/spare_report.tcl):
+
+==========  ==========================  =====
+Kind        Cell                        Count
+==========  ==========================  =====
+inv         INVx1_ASAP7_75t_R             116
+buf         BUFx3_ASAP7_75t_R              58
+nand2       NAND2x1_ASAP7_75t_R            64
+nor2        NOR2x1_ASAP7_75t_R             61
+ao22        AO22x1_ASAP7_75t_R             64
+aoi22       AOI22x1_ASAP7_75t_L            55
+oa21        OA21x2_ASAP7_75t_R             55
+xor2        XOR2x2_ASAP7_75t_R             55
+flop        SDFHx1_ASAP7_75t_R            110
+tiehi       TIEHIx1_ASAP7_75t_L            55
+tielo       TIELOx1_ASAP7_75t_L            55
+==========  ==========================  =====
+
+Clusters of 13 cells, 2 of them flops, stand on a grid of 17.6 um below the
+macro row; the clusters record (178.6, 15.1 um), rdata (92.4, 5.1 um) and walk
+(160.9, 40.4 um) hold 24 cells each, beside the bus-error record, the AXI4-Lite
+read-data register and the walk queue's control. The report lists every
+cluster with its place and clock. Each cluster has its own TIEHI and TIELO
+cell; spare gate inputs sit on them and their outputs are open. Spare flops
+have D on the cluster's TIELO, are clocked by their group's gate through an
+always-enabled second-level gate (those of the rdata and config_0 to
+config_2 clusters by the divider's gate) and are stitched into their group's scan chains, so the
+chain order of the handed-off scan DEF includes them. Unused, the spares draw
+0.149 mW at TT.
+
+To take a spare into use: find the nets by named register or clock-gate
+pins, not by net name; take dont_touch off the spare; move its inputs from
+the tie nets and its output onto the new net; destroy the wires of every
+net whose pins changed and route them incrementally on M1 to M7, keeping M8,
+M9 and the supply grid; then prove the netlist on a copy with the unused
+spares deleted and the used spare flops renamed to the synthesised names
+(eco/eco2/flow/eco2_1_change.tcl and scripts/strip_spares.py do so for
+ECO 2). A used spare flop stays in its scan chain.
+
+12.2 ECO 2
+----------
+
+ECO 2 used 17 spare gates and the 2 spare flops of the record and rdata
+clusters (run eco2-01). The picture shows ECO 2's final layout with the
+spare clusters in blue and the used spares in red (doc/eco2_layout.png,
+made by eco/eco2/flow/eco2_picture.py from the final DEF).
+
+.. image:: eco2_layout.png
+
+Clock insertion and skew on the final databases are 291.4 and 66.2 ps for
+the base and 291.4 and 66.2 ps for ECO 2 (release 1.3: skew 74.2 ps). The
+port figures of the base and of ECO 2 against release 1.3's (section 11.2)
+were not taken from runs spare-01 and eco2-01; the figures of a run of the
+base before it (lsu\_ mean at SS 256.2 ps against 237.7) stand in no
+committed record and are not given as results here.
