@@ -40,6 +40,10 @@ copy.
   (cells added, removed, moved and resized 0; nets_rerouted at most 102)
   passing; ``record`` fails, as for the base, for want of a row in
   runs/signoff.csv. antenna, rebuilt, levels and faults do not apply.
+  ``signoff run signoff/diver_mmu_eco2.toml -j 6 --record`` on the same
+  build then gave SIGNOFF PASS, 29 passed, and wrote the row of
+  runs/signoff.csv. ``make eco2-port-figures``: the registers' arrivals at
+  the ports equal the base's within 0.1 ps.
 - Setup slack 15.7 ps, hold slack 8.5 ps, power 38.496 mW.
 - Project checks on the final database: clock tree insertion 291.4 ps
   (divided 287.5 ps), skew 66.2 ps; drop 2.686% (shift) and 2.730% (every
@@ -60,6 +64,5 @@ copy.
 ==========
 
 ``eco2-picture``, ``eco2-clock``,
-``eco2-port-figures``, ``eco2-path-classes`` and ``eco2-release`` were not
-run on this build. Timing by class against release 1.3 and the port
-figures of both new configurations are therefore not given.
+``eco2-path-classes`` and ``eco2-release`` were not
+run on this build. Timing by class against release 1.3 is therefore not given.

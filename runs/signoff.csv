@@ -29,6 +29,21 @@ diver_mmu_eco1,setup_slack_ns,0.040771
 diver_mmu_eco1,synth_cells,48405
 diver_mmu_eco1,timed_endpoints,58512
 diver_mmu_eco1,wire_length_um,582562
+diver_mmu_eco2,bench_hit_latency_cycles,9
+diver_mmu_eco2,bench_hit_throughput_pct,100
+diver_mmu_eco2,cell_area_um2,8113.07
+diver_mmu_eco2,core_area_um2,37682.9
+diver_mmu_eco2,die_area_um2,39413.4
+diver_mmu_eco2,excepted_endpoints,24
+diver_mmu_eco2,exceptions,8
+diver_mmu_eco2,hold_slack_ns,0.008454
+diver_mmu_eco2,max_delays_ns,3.611
+diver_mmu_eco2,period_ns,1.111
+diver_mmu_eco2,power_mw,38.4955
+diver_mmu_eco2,setup_slack_ns,0.015686
+diver_mmu_eco2,synth_cells,38875
+diver_mmu_eco2,timed_endpoints,61093
+diver_mmu_eco2,wire_length_um,540469
 diver_mmu_f900,bench_hit_latency_cycles,9
 diver_mmu_f900,bench_hit_throughput_pct,100
 diver_mmu_f900,cell_area_um2,8633.31
@@ -59,3 +74,18 @@ diver_mmu_lp,setup_slack_ns,0.006401
 diver_mmu_lp,synth_cells,38463
 diver_mmu_lp,timed_endpoints,60762
 diver_mmu_lp,wire_length_um,532846
+diver_mmu_spare,bench_hit_latency_cycles,9
+diver_mmu_spare,bench_hit_throughput_pct,100
+diver_mmu_spare,cell_area_um2,8113.07
+diver_mmu_spare,core_area_um2,37682.9
+diver_mmu_spare,die_area_um2,39413.4
+diver_mmu_spare,excepted_endpoints,24
+diver_mmu_spare,exceptions,8
+diver_mmu_spare,hold_slack_ns,0.008572
+diver_mmu_spare,max_delays_ns,3.611
+diver_mmu_spare,period_ns,1.111
+diver_mmu_spare,power_mw,38.4946
+diver_mmu_spare,setup_slack_ns,0.016368
+diver_mmu_spare,synth_cells,38463
+diver_mmu_spare,timed_endpoints,61089
+diver_mmu_spare,wire_length_um,540030

@@ -26,6 +26,12 @@ sign-off command's summary) and runs/excerpts/spare-01_spare_report.txt
 - Sign-off command: 28 checks pass; ``record`` fails, since
   runs/signoff.csv had no row for diver_mmu_spare (a run with ``--record``
   writes it). frozen, antenna, rebuilt, levels and faults do not apply.
+  ``signoff run signoff/diver_mmu_spare.toml -j 6 --record`` on the same
+  build then gave SIGNOFF PASS, 28 passed, and wrote the row of
+  runs/signoff.csv.
+- Port figures (``make spare-port-figures``): lsu\_ mean arrival at SS
+  256.2 ps (release 1.3: 237.7), latest late 288.1 ps (267.6); l2\_ mean
+  255.8 ps (240.5); FF means 151.6 and 143.1 ps (138.8 and 140.6).
 - Setup slack 16.4 ps, hold slack 8.6 ps (the command's worst over modes
   and corners); power 38.495 mW at TT on the whole hit-and-fill workload at
   1.111 ns (limit 43.9; release 1.3: 38.31).
@@ -62,6 +68,6 @@ is thin and a change of the spare plan may need the stage again.
 ==========
 
 ``spare-picture``, ``spare-early``, ``spare-bench`` (the sign-off bench ran
-inside the sign-off command), ``spare-release``, ``spare-port-figures`` and
+inside the sign-off command), ``spare-release`` and
 ``spare-path-classes`` were not run on this build. The clean sign-off of the
 six configurations (signoff-r13) has not run.
