@@ -150,7 +150,9 @@ eco2-checks: eco2-views eco-views
 eco2-ir: eco2-views
 	$(ECO2_MAKE) -k check-ir check-ir-every-cycle
 
-eco2-signoff: eco2-views
+# The design file names the patched RTL copy and its reference netlist,
+# which the layout stages do not build.
+eco2-signoff: eco2-views eco2-synth
 	@status=0; \
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco2-checks eco2-equiv || status=1; \
