@@ -82,3 +82,8 @@ ci-r14,a9e96e8,ci,,,,,,,.ci/run on a clean clone: 10 of 10 steps pass in 372 s (
 release-r12,a9e96e8,release,,,,,,,make release on signoff-r12's build two at a time in 52 min 6 s: diver_mmu PASS 29; diver_mmu_eco1 PASS 30; diver_mmu_f900 PASS 29; diver_mmu_lp PASS 29
 spare-01,95bf705,6_final,16.4,,8.6,0,0,8113.1,base with 748 spares: sign-off 28 pass and record missing; 38.495 mW; skew 66.2 ps; drop 2.686% shift and 2.730% every cycle at 1.25x; spare check and stripped proof pass (runs/spare-01.rst)
 eco2-01,75a5c86,eco2_1_change,15.7,,8.5,0,0,8113.1,ECO 2 from 19 spares: 38 nets changed and 50 rerouted; 0 cells added/removed/moved/resized; sign-off 29 pass and record missing; READ_KIND mutants 16 of 16 caught (runs/eco2-01.rst)
+signoff-r13a,5ac014a,signoff,,,,,0,,first clean make signoff of six configurations: five SIGNOFF PASS; diver_mmu_eco2 FAIL (17 passed) for want of its patched RTL copy and reference netlist; make exit 2 (runs/signoff-r13.rst)
+ci-r15,5ac014a,ci,,,,,,,.ci/run on a clean clone: 13 of 13 steps pass in 451 s (spare-design eco2-bench eco2-read-kind-mutants added)
+signoff-r13,6a1f924,signoff,15.7,0,8.5,,0,,make signoff on a clean clone: diver_mmu 28 eco1 29 f900 28 spare 28 eco2 29 SIGNOFF PASS; 11 of 11 sums; lp's run stopped by the out-of-memory killer and rerun on the same build (PASS 28); every project check passes; release 1.4 at 38.496 mW (runs/signoff-r13.rst)
+release-r13,6a1f924,release,,,,,,,release bars on signoff-r13's build: diver_mmu PASS 29; diver_mmu_eco1 PASS 30; diver_mmu_f900 PASS 29; diver_mmu_lp PASS 29; diver_mmu_spare PASS 29; diver_mmu_eco2 PASS 30 (each make release target on its own)
+ci-r16,134ee84,ci,,,,,,,.ci/run on a clean clone: 13 of 13 steps pass in 440 s
