@@ -756,8 +756,9 @@ The lesser points are listed below. All are low.
 The spare cells of the base and ECO 2 (specification, section 15) were reviewed
 against the requirements, release 1.3's RTL patch, placement and clock-tree
 scripts, the ECO 1 patch, the project's proof set-up and the sign-off command's
-notes, by working cases through them. The status names the run; runs spare-01
-and eco2-01 are not the clean sign-off of release 1.4, which has not run.
+notes, by working cases through them. The status names the run: spare-01
+and eco2-01 built the base and ECO 2 first, and the clean sign-off run
+signoff-r13 built the same final databases and passed every check again.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +780,8 @@ and eco2-01 are not the clean sign-off of release 1.4, which has not run.
        takes dont_touch off each spare gate it uses.
      - The base's stages through routing; scripts/check_spares.py on the final
        database and its self-test; the ECO stage's log.
-     - passed, spare-01 (748 spares, 110 flops in chains) and eco2-01
+     - passed, spare-01 (748 spares, 110 flops in chains) and eco2-01;
+       again in signoff-r13
    * - LR-02
      - high
      - Moving spare pins onto existing nets alone leaves bits 17:16 of
@@ -790,7 +792,7 @@ and eco2-01 are not the clean sign-off of release 1.4, which has not run.
        clock-gate pins.
      - The patched bench's READ_KIND reads on the final netlist (gatesim of
        the sign-off command); the proof against the patched RTL.
-     - passed, eco2-01
+     - passed, eco2-01 and signoff-r13 (gatesim 24 of 24)
    * - LR-03
      - medium
      - The mix named a 2-input multiplexer, which the kit lacks, and the
@@ -800,7 +802,8 @@ and eco2-01 are not the clean sign-off of release 1.4, which has not run.
        beside the record, the read-data register and the walk queue.
      - The spare report by kind and place; the ECO stage's list of spares
        used.
-     - passed, spare-01 and eco2-01 (17 gates and 2 flops used)
+     - passed, spare-01 and eco2-01 (17 gates and 2 flops used); the
+       same in signoff-r13
    * - LR-04
      - medium
      - The proof pairs registers one to one, but the base has spare flops that
@@ -809,7 +812,8 @@ and eco2-01 are not the clean sign-off of release 1.4, which has not run.
        and the used spare flops renamed; the database keeps the spare names.
      - Both proofs, each seen to fail on a copy with one spare left in or one
        rename missing.
-     - passed with both self-tests, spare-01 and eco2-01
+     - passed with both self-tests, spare-01 and eco2-01; both proofs and
+       both self-tests again on signoff-r13's build
 
 The lesser points are listed below.
 
@@ -830,13 +834,15 @@ The lesser points are listed below.
        insertion are measured again after ECO 2.
      - [frozen] and goals of signoff/diver_mmu_eco2.toml; the clock check on
        ECO 2's final database.
-     - passed, eco2-01 (50 nets rerouted against 102; skew 66.2 ps)
+     - passed, eco2-01 and signoff-r13 (50 nets rerouted against 102;
+       skew 66.2 ps, every sink within 0.3 ps of the base's)
    * - LR-L3
      - Thin setup margin and the tree stage's stop; the shift drop rises with
        the spare flops.
      - The base's setup slack, tree stage and drop check.
-     - measured, spare-01: setup +16.4 ps; shift drop 2.686% against release
-       1.3's 2.685%, listed in signoff/pending
+     - measured, spare-01 and signoff-r13: setup +16.4 ps; shift drop
+       2.686% against release 1.3's 2.685%, within 3% and listed in
+       signoff/pending
    * - LR-L4
      - The base needs its own placement script with the spare stage before
        stitching; release 1.3's netlist, DEF and GDS join the recorded sums.
@@ -846,4 +852,5 @@ The lesser points are listed below.
      - Tests of an error on a later beat and on a stale walk; mutants on the
        READ_KIND logic.
      - eco/eco2/tb.patch; scripts/read_kind_mutants.sh.
-     - passed, eco2-01 (16 of 16 mutants caught)
+     - passed, eco2-01 (16 of 16 mutants caught); ECO 2's bench again in
+       signoff-r13

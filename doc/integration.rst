@@ -764,15 +764,43 @@ ECO 2). A used spare flop stays in its scan chain.
 ----------
 
 ECO 2 used 17 spare gates and the 2 spare flops of the record and rdata
-clusters (run eco2-01). The picture shows ECO 2's final layout with the
+clusters (runs eco2-01 and signoff-r13, which built the same final DEF). The picture shows ECO 2's final layout with the
 spare clusters in blue and the used spares in red (doc/eco2_layout.png,
 made by eco/eco2/flow/eco2_picture.py from the final DEF).
 
 .. image:: eco2_layout.png
 
-Clock insertion and skew on the final databases are 291.4 and 66.2 ps for
-the base and 291.4 and 66.2 ps for ECO 2 (release 1.3: skew 74.2 ps). The
-port figures of the base and of ECO 2 against release 1.3's (section 11.2)
-were not taken from runs spare-01 and eco2-01; the figures of a run of the
-base before it (lsu\_ mean at SS 256.2 ps against 237.7) stand in no
-committed record and are not given as results here.
+12.3 Port registers and clock arrival
+-------------------------------------
+
+The clock arrival at the lsu\_ and l2\_ port registers of the base and of
+ECO 2, beside release 1.3's of section 11.2, from make spare-port-figures,
+make eco2-port-figures and make lp-port-figures on the final layouts of
+sign-off run signoff-r13 (runs/signoff-r13.rst, section 6). Each arrival is
+taken midway between the early and the late arrival, as the budgets count
+it, and the limit of every late arrival is 350 ps.
+
+=================================================  ==================  ==================  ==================
+Figure                                             Release 1.3         Base                ECO 2 (1.4)
+=================================================  ==================  ==================  ==================
+lsu\_ port registers, mean arrival, SS             237.7 ps            256.2 ps            256.2 ps
+lsu\_ port registers, earliest to latest, SS       232.2 to 245.8 ps   251.1 to 265.1 ps   251.1 to 265.1 ps
+lsu\_ port registers, latest late arrival, SS      267.6 ps            288.1 ps            288.1 ps
+l2\_ port registers, mean arrival, SS              240.5 ps            255.8 ps            255.8 ps
+l2\_ port registers, earliest to latest, SS        231.7 to 245.7 ps   250.2 to 265.8 ps   250.3 to 265.8 ps
+l2\_ port registers, latest late arrival, SS       267.5 ps            288.2 ps            288.2 ps
+lsu\_ and l2\_ port registers, mean arrival, FF    138.8 and 140.6 ps  151.6 and 143.1 ps  151.6 and 143.1 ps
+lsu\_ and l2\_ port registers, latest late, FF     153.9 and 154.1 ps  166.9 and 161.6 ps  166.9 and 161.6 ps
+registers of core_clk, mean arrival, SS / FF       240.3 / 138.9 ps    258.7 / 148.7 ps    258.7 / 148.7 ps
+clock tree, insertion and skew, SS                 275.3 and 74.2 ps   291.4 and 66.2 ps   291.4 and 66.2 ps
+=================================================  ==================  ==================  ==================
+
+The func budgets count from the mean of the core_clk registers in the
+second last row. By that mean the chip's tree must reach the load-store and
+L2 interfaces 18.4 ps later at SS and 9.8 ps later at FF for release 1.4
+than for release 1.3; the base's tree was built again, with the 110 spare
+flops and their gates among its sinks. ECO 2 leaves every arrival within 0.1 ps of the base's and
+every sink's insertion within 0.3 ps (make eco2-clock), so a chip that
+integrates the base needs no change of its tree for ECO 2. The pin order and
+the abstract are release 1.1's for all three. No acceptance of the later
+arrival by the interface owners is recorded.
