@@ -66,3 +66,10 @@ copy.
 ``eco2-picture``, ``eco2-clock``,
 ``eco2-path-classes`` and ``eco2-release`` were not
 run on this build. Timing by class against release 1.3 is therefore not given.
+
+The clean sign-off run signoff-r13 later built the same final database and
+ran the release bar, eco2-clock, the path classes with the READ_KIND paths
+and the port figures (runs/signoff-r13.rst). The layout picture
+doc/eco2_layout.png was drawn from this run's final DEF; this run's DEF was
+not kept, so its bytes were not compared with signoff-r13's, whose sign-off
+figures equal this run's recorded row.

@@ -71,3 +71,7 @@ is thin and a change of the spare plan may need the stage again.
 inside the sign-off command), ``spare-release`` and
 ``spare-path-classes`` were not run on this build. The clean sign-off of the
 six configurations (signoff-r13) has not run.
+
+The clean sign-off run signoff-r13 later built the same final database and
+ran the release bar, the path classes and the port figures of the base
+(runs/signoff-r13.rst).
