@@ -764,7 +764,7 @@ ECO 2). A used spare flop stays in its scan chain.
 ----------
 
 ECO 2 used 17 spare gates and the 2 spare flops of the record and rdata
-clusters (runs eco2-01 and signoff-r13, which built the same final DEF). The picture shows ECO 2's final layout with the
+clusters (runs eco2-01 and signoff-r13). The picture shows ECO 2's final layout with the
 spare clusters in blue and the used spares in red (doc/eco2_layout.png,
 made by eco/eco2/flow/eco2_picture.py from the final DEF).
 
