@@ -53,22 +53,22 @@ The signals are listed below, with the value of each control output while
 rst_n is asserted. Meanings and formats are in the specification,
 section 5.2.
 
-=====================  ===  =====  ========  ===========================
-Port                   Dir  Width  In reset  Format
-=====================  ===  =====  ========  ===========================
+=====================  ===  =====  =========  ===========================
+Port                   Dir  Width  In reset   Format
+=====================  ===  =====  =========  ===========================
 lsu_req_valid          in   1
 lsu_req_ready          out  1      0
-lsu_req_ea             in   64               section 2.1
-lsu_req_partition      in   12               section 2.3
+lsu_req_ea             in   64                section 2.1
+lsu_req_partition      in   12                section 2.3
 lsu_req_process        in   20
 lsu_req_tag            in   6
-lsu_rsp_valid          out  1      0
+lsu_rsp_valid          out  1      section 9
 lsu_rsp_tag            out  6
-lsu_rsp_rpn            out  36               section 3.2, 3.4
-lsu_rsp_page_size      out  2                section 2.2
-lsu_rsp_attr           out  12               PTE bits 111:100
-lsu_rsp_fault          out  3                section 7
-=====================  ===  =====  ========  ===========================
+lsu_rsp_rpn            out  36                section 3.2, 3.4
+lsu_rsp_page_size      out  2                 section 2.2
+lsu_rsp_attr           out  12                PTE bits 111:100
+lsu_rsp_fault          out  3                 section 7
+=====================  ===  =====  =========  ===========================
 
 3.2 Request handshake
 ---------------------
@@ -170,9 +170,9 @@ The block keeps to the AXI4 read rules, and adds the following:
 The signals are listed below, with the value of each control output while
 cfg_rst_n is asserted. Meanings are in the specification, section 5.4.
 
-=============  ===  =====  ========
+=============  ===  =====  =========
 Port           Dir  Width  In reset
-=============  ===  =====  ========
+=============  ===  =====  =========
 cfg_awvalid    in   1
 cfg_awready    out  1      0
 cfg_awaddr     in   8
@@ -190,8 +190,8 @@ cfg_rvalid     out  1      0
 cfg_rready     in   1
 cfg_rdata      out  32
 cfg_rresp      out  2
-cfg_phase      out  1      toggles
-=============  ===  =====  ========
+cfg_phase      out  1      section 9
+=============  ===  =====  =========
 
 5.2 Rules
 ---------
@@ -255,8 +255,8 @@ invalidations.
 
 The effects of a write reach the core domain as follows:
 
-- An invalidation, and a BIST start, take effect no later than the edge at
-  which the write's cfg_bvalid is first high.
+- An invalidation, and a BIST start, take effect no later than the first
+  cfg_clk edge that samples the write's cfg_bvalid high.
 - New values of ENABLE and GUEST apply to every request accepted after that
   edge. For a request accepted earlier, the old or the new value applies, and
   which one is free.
@@ -264,8 +264,8 @@ The effects of a write reach the core domain as follows:
   address handshake and cfg_rvalid. BUSY is 1 while any walk queue entry is
   occupied, hits in flight included. ERROR_ADDR_LO and ERROR_ADDR_HI read
   in the same way.
-- A clear of BUS_ERROR takes effect at the core edge one core cycle before
-  the edge at which the write's cfg_bvalid is first high.
+- A clear of BUS_ERROR takes effect one core cycle before the cfg_clk edge
+  that raises the write's cfg_bvalid.
 - An error beat reaches the record at the core edge after the one at which
   it is sampled at the pins (l2_rvalid at 1), because the read port registers
   the beat. BUS_ERROR is set at that edge, and the record takes the l2_araddr
@@ -279,19 +279,19 @@ lsu_rsp_valid is first sampled high. The figures below hold without
 contention, that is with the skid register empty and no other use of the
 cache macros during the request's pass.
 
-================================================  ==================================
-Case                                              Figure
-================================================  ==================================
-primary-group hit, native or guest                7 cycles
-secondary-group hit, native or guest              9 cycles
-limit for any hit                                 11 cycles
-stream of primary-group hits                      one translation every cycle
-stream of secondary-group hits                    one translation every two cycles
-reads issued                                      at most one AR a cycle
-reads outstanding                                 at most WALK_ENTRIES
-dependent reads of a guest miss                   3, or 5 when its PTE is in the
-                                                  secondary group
-================================================  ==================================
+=================================================================================  ==================================
+Case                                                                               Figure
+=================================================================================  ==================================
+primary-group hit, native or guest                                                 7 cycles
+secondary-group hit, native or guest, whether the primary group is cached or not   9 cycles
+limit for any hit                                                                  11 cycles
+stream of primary-group hits                                                       one translation every cycle
+stream of secondary-group hits                                                     one translation every two cycles
+reads issued                                                                       at most one AR a cycle
+reads outstanding                                                                  at most WALK_ENTRIES
+dependent reads of a guest miss                                                    3, or 5 when its PTE is in the
+                                                                                   secondary group
+=================================================================================  ==================================
 
 Each of the following takes one read slot from new requests, by holding
 stages 0 to 3 for a cycle: a secondary-group read, each beat of a group fill,
@@ -381,10 +381,10 @@ free, a testbench must accept every outcome listed.
        After rst_n, no earlier read is outstanding.
    * - Bus error on a read with merged requests
      - The read installs nothing. Its leader and every follower end with the
-       bus fault (code 4). A request that matched the walk in its last
-       cycles, and was woken at once, either ends with the bus fault or walks
-       again, and which one is free. A group fill that fails after its first
-       beat leaves the set invalid.
+       bus fault (code 4). A request accepted no later than the edge after
+       the read's last beat, and not a follower, either ends with the bus
+       fault or walks again, and which one is free. A group fill that fails
+       on any beat leaves the set invalid.
    * - Bus error on a stale read
      - The requests restart as after any invalidation. None ends with the bus
        fault because of that read. From release 1.1 the read is recorded like
@@ -424,8 +424,9 @@ specification, section 10.1, gives the effect inside.
      - rst_n alone
      - cfg_rst_n alone
    * - lsu\_
-     - lsu_req_ready and lsu_rsp_valid are 0. Requests in flight are lost
-       and get no response.
+     - lsu_req_ready is 0. lsu_rsp_valid is 0 from the fourth core edge
+       after the fall. A response before that belongs to a dropped request
+       and is ignored. Requests in flight are lost.
      - Requests are still accepted. Those in flight restart, and they and
        those accepted during the reset end with the disabled fault (code 6),
        or with the partition fault (code 5) when their partition is not 0,
@@ -437,6 +438,7 @@ specification, section 10.1, gives the effect inside.
    * - cfg\_
      - Transfers go on. Registers keep their values, and from release 1.1
        the bus error record too. STATUS reads BUSY, and the BIST bits, at 0.
+       A clearing write of STATUS acts.
      - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are 0.
        A transfer in progress is dropped, and the AXI4-Lite master is reset
        with cfg_rst_n. Registers return to their reset values, which is an
@@ -446,8 +448,9 @@ specification, section 10.1, gives the effect inside.
      - No effect. A BIST run goes on.
    * - cfg_phase
      - Keeps toggling.
-     - Held at 0, then toggles again from the first cfg_clk edge after the
-       reset ends.
+     - Toggles at the first two cfg_clk edges after the fall, while the
+       reset passes its synchroniser, and is held at 0 from the third until
+       the reset ends. Toggles again from the first cfg_clk edge after that.
 
 When both resets are asserted, every effect above applies. An access offered
 in the first cycle in which a port's ready is 1 after a reset is accepted and

@@ -133,7 +133,8 @@ Bits     Field      Meaning
 
 A PTE matches when V is 1, H equals the hash used, PSIZE equals the segment's page
 size, and AVPN equals the request's VA bits 67:12 outside the ignored bits. If more
-than one entry matches, the lowest-numbered is taken.
+than one entry matches, the lowest-numbered is taken. Where both groups of a page
+hold a matching PTE, which one answers is free.
 
 The response RPN is that of the 4 KB frame holding the address, so for a 64 KB page
 it is {RPN[35:4], EA[15:12]} and for a 16 MB page {RPN[35:12], EA[23:12]}.
@@ -156,7 +157,8 @@ Bits     Field      Meaning
 =======  =========  ===================================
 
 A guest page number of ``2**HOST_SIZE`` or more, or an entry with V at 0, is a host
-fault. No read is made for a page beyond the table.
+fault. No read is made for a page beyond the table, so such a page gives the host
+fault, also while ENABLE is 0.
 
 3.4 Guest translation
 ---------------------
@@ -325,7 +327,8 @@ the host cache macro.
 
 The registers sit in the cfg_clk domain, except STATUS and the bus error record,
 which the core domain holds and which read in the same way. Unlisted addresses read 0
-and answer SLVERR, and writes to them change nothing. Reset values are 0, except
+and answer SLVERR, and writes to them change nothing. Bits outside the listed fields
+read 0 and ignore writes. Reset values are 0, except
 HPT_SIZE and GUEST_HPT_SIZE, which reset to 8. Byte strobes are honoured. A write to
 STATUS answers OKAY and changes nothing, except that a 1 in bit 3 with byte strobe 0
 clears BUS_ERROR. Rows marked 1.1 were added by ECO 1 in release 1.1 (section 6.1).
@@ -468,13 +471,15 @@ request is accepted and released when its response leaves, so a miss always find
 its entry. Each entry holds one request and its walk state. A request needs one of
 three walk kinds.
 
-=======  ===============================  ============================================
+=======  ===============================  ==============================================================
 Kind     Merge key                        Read
-=======  ===============================  ============================================
+=======  ===============================  ==============================================================
 segment  {partition, process, ESID}       segment-table group, searched as beats arrive
 group    {table, group number}            page-table group, written into the group cache
-host     guest page number                one host-table entry, written into the host cache
-=======  ===============================  ============================================
+host     guest page number                one host-table entry, written into the host cache when V is 1
+=======  ===============================  ==============================================================
+
+A segment walk installs over the SLB entry installed longest ago.
 
 The merge check compares each new miss with every entry in one cycle. A miss whose
 kind and key equal those of a walk that has not ended, and whose entry is not stale,
@@ -498,12 +503,14 @@ takes the first cycle without a fill, ahead of replays and new requests. Stages 
 3 hold while it waits. The request that reaches stage 3 in the next cycle can steer
 too, and waits behind it in a second register. After that cycle only fills and
 secondary reads reach stage 3 until both have read. A request therefore never
-leaves the pipeline to repeat a pass because of a fill.
+leaves the pipeline to repeat a pass because a fill beat took its slot.
 
 Each entry records which of its two groups it has searched with no match. A group
 that the request has searched is never fetched again for it, and once both groups
 are searched without a match the request ends with a page fault. A primary group
-that is cached with no match is therefore not refetched.
+that is cached with no match is therefore not refetched. A primary group that is not
+cached is fetched only when the secondary group is not cached or holds no match. A
+match in the cached secondary group answers as a secondary-group hit, with no walk.
 
 A group walk issues its AR only when no other group walk in flight that is not stale
 (section 9) has the same cache index, only after the requests woken by the previous fill of that set have left the
@@ -534,8 +541,8 @@ stage 5, so the set stays held through the whole pass, including any wait of its
 secondary read.
 
 A read that returns SLVERR or DECERR on any beat installs nothing. Its leader and
-followers end with the bus fault. An error after the first beat of a group fill
-leaves that set invalid.
+followers end with the bus fault. An error on any beat of a group fill leaves that
+set invalid.
 
 8.3 Forward progress
 --------------------
@@ -551,13 +558,24 @@ for a woken request X.
 * No new request enters stage 3 while X waits for its replay or for its secondary
   read, since replays and waiting secondary reads hold stages 0 to 3. Every other
   request in the window therefore holds one of the other WALK_ENTRIES - 1 entries.
-* A request makes at most seven passes: its first, one replay after a segment walk
-  and one after each of at most five group or host walks (host entry of the
-  primary group, primary group, host entry of the secondary group, secondary group,
-  host entry of the final page). A pass never repeats because of a fill.
+* A request makes at most seven passes, or eight in the case below: its first, one
+  replay after a segment walk and one after each of at most five group or host walks
+  (host entry of the primary group, primary group, host entry of the secondary
+  group, secondary group, host entry of the final page).
+* The wait of section 8.2 holds back only fills issued after a guest's hit, and a
+  lookup before a fill's first beat sees the old group. A fill of the same set
+  that was already issued can therefore evict a cached group in which a guest hit
+  while the guest walks its final page's host entry. The guest's replay then misses,
+  and it fetches that group, and possibly the final page's host entry, again. This
+  happens at most once for a request, which then holds the set for its own fill.
+  Such a request reads at most the segment group, the primary group's host entry
+  and group, the final page's host entry, and then the secondary group's host entry
+  and group and the final page's host entry again, in eight passes.
 * The macro slot of a cycle goes to a fill beat, a secondary read, a replay read or
-  a primary read. Each other entry takes at most 24 fill beats (six reads of four
-  beats) and 21 slots for its passes (three a pass) in the window, 45 cycles.
+  a primary read. Each other entry takes at most 45 cycles in the window: 24 fill
+  beats (six reads counted at four beats) and 21 slots for seven passes (three a
+  pass), or, after an eviction, 16 fill beats (seven reads, each host-table read at
+  its one beat) and 24 slots for eight passes, 40 cycles.
 * Replays of one kind go round robin, and a replay at stage 3 goes before one at
   stage 1, so X is granted once the other entries' passes in the window are done.
   X's own wake, grant and pass take at most 16 cycles.
@@ -632,11 +650,11 @@ reset is applied whatever state the block powered up in, and division restarts w
 the first of the two synchronised resets is released. A reset pin must be held low
 for at least four cycles of its domain's clock. rst_n lowers lsu_req_ready,
 l2_arvalid and l2_rready at the pins as soon as it falls, as an interface reset,
-while the registers behind them see the synchronised reset. cfg_phase is held at
-0 while the configuration domain is in reset, and toggles on every cfg_clk edge
-otherwise, through a core reset too. The
-load-store unit drops its outstanding tags on rst_n. A reset ends for a port at the
-first edge of its clock at which the port's ready is high again, which is at most
+while the registers behind them see the synchronised reset. cfg_phase toggles at
+the first two cfg_clk edges after cfg_rst_n falls, while the reset passes its
+synchroniser, and is held at 0 from the third until the reset ends. It toggles on
+every cfg_clk edge otherwise, through a core reset too. The load-store unit drops
+its outstanding tags on rst_n. A reset ends for a port at the first edge of its clock at which the port's ready is high again, which is at most
 four cycles of that clock after the pin is released, and an access offered in that
 cycle is accepted.
 
