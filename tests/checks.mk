@@ -61,7 +61,7 @@ selftest-quick: selftest-floorplan selftest-vt selftest-clock selftest-ir selfte
 # And those built from the flow's own results
 selftest: selftest-quick selftest-ir-drop selftest-scan-netlist selftest-bist-netlist selftest-view-timing \
           selftest-view-outside selftest-workload-whole selftest-macro-gate selftest-cts-skew-stop \
-          selftest-read-kind-mutants
+          selftest-read-kind-mutants selftest-cfg-reset-mutants
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -314,3 +314,12 @@ selftest-view-outside: $(FINAL_NETLIST)
 selftest-read-kind-mutants: $(LP_SOURCES)/sources.done
 	$(call expect_fail,read_kind_mutants_unpatched,"changed 0 lines", \
 	    bash scripts/read_kind_mutants.sh $(LP_SOURCES) $(SELFTEST_DIR)/read_kind_mutants)
+
+# The mutants of ECO 3's reset terms on release 1.4's sources, whose
+# AXI4-Lite outputs have no pin term: no edit applies, and the script must
+# fail on it
+ECO2_SOURCES ?= build/eco2
+
+selftest-cfg-reset-mutants: $(ECO2_SOURCES)/sources.done
+	$(call expect_fail,cfg_reset_mutants_unpatched,"changed 0 lines", \
+	    bash scripts/cfg_reset_mutants.sh $(ECO2_SOURCES) $(SELFTEST_DIR)/cfg_reset_mutants)
