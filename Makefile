@@ -479,7 +479,7 @@ port-figures: $(F)/6_views.done
 
 # Every step runs, even after one fails, and the last line counts them.
 CI_STEPS = bench eco-bench f900-design lp-bench spare-design eco2-bench eco2-read-kind-mutants \
-           place flow-check equiv early check-floorplan selftest-quick
+           eco3-bench eco3-cfg-reset-mutants place flow-check equiv early check-floorplan selftest-quick
 
 .PHONY: ci selftest-quick check-tools
 selftest-quick:
@@ -520,12 +520,12 @@ RELEASE_OUT   ?= build/signoff/$(DESIGN_TOP)-release
 # From a clean checkout: every configuration's layout and views, one after
 # the other (1.0, ECO 1 on 1.0's final database, the 900 MHz grade, release
 # 1.3, release 1.4's base with spare cells, ECO 2 on the base's final
-# database), then the released databases against their recorded sums, then
-# the six sign-off runs, each followed by the project's checks, the checks of
-# the views and the proof of the final netlist. Two run at a time, since
-# four together outgrew the memory (a sign-off run takes up to 11 GB), and
-# each has its own thread count, so that together they stay within the
-# cores. All run before the target fails.
+# database, ECO 3 on ECO 2's), then the released databases against their
+# recorded sums, then the seven sign-off runs, each followed by the
+# project's checks, the checks of the views and the proof of the final
+# netlist. Two run at a time, since four together outgrew the memory (a
+# sign-off run takes up to 11 GB), and each has its own thread count, so
+# that together they stay within the cores. All run before the target fails.
 SIGNOFF_SIDE_RUNS ?= 2
 SIGNOFF_SIDE_JOBS ?= 6
 SIGNOFF_BASE_JOBS ?= 6
@@ -537,9 +537,10 @@ signoff:
 	$(MAKE) lp-views
 	$(MAKE) spare-views
 	$(MAKE) eco2-views
+	$(MAKE) eco3-views
 	@status=0; \
 	$(MAKE) check-sums || status=1; \
-	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k signoff-base signoff-eco1 f900-signoff lp-signoff spare-signoff eco2-signoff \
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k signoff-base signoff-eco1 f900-signoff lp-signoff spare-signoff eco2-signoff eco3-signoff \
 	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) THREADS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	exit $$status
 
@@ -555,9 +556,9 @@ signoff-eco1:
 	$(MAKE) -k eco-checks eco-equiv THREADS=$(SIGNOFF_BASE_JOBS) || status=1; \
 	exit $$status
 
-# The release bars of the six on the same build, two at a time
+# The release bars of the seven on the same build, two at a time
 release:
-	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k release-base release-eco1 f900-release lp-release spare-release eco2-release \
+	$(MAKE) -j $(SIGNOFF_SIDE_RUNS) -k release-base release-eco1 f900-release lp-release spare-release eco2-release eco3-release \
 	    SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
 
 release-base:
@@ -728,11 +729,13 @@ ifneq ($(FLOW_DIR),$(LP_FLOW))
 endif
 
 # ============================================================================
-# Release 1.4: spare cells in release 1.3, and ECO 2 on them
+# Release 1.4: spare cells in release 1.3, and ECO 2 on them; release 1.4.1:
+# ECO 3 on release 1.4
 # ============================================================================
 
 SPARE_FLOW = build/spare/flow
 ECO2_FLOW  = build/eco2/flow
+ECO3_FLOW  = build/eco3/flow
 
 ifeq ($(FLOW_DIR),$(SPARE_FLOW))
 ifneq ($(PLACE_TCL),spare/flow/place.tcl)
@@ -744,5 +747,8 @@ ifneq ($(FLOW_DIR),$(SPARE_FLOW))
 ifneq ($(FLOW_DIR),$(ECO2_FLOW))
 -include spare/stages.mk
 -include eco/eco2/stages.mk
+ifneq ($(FLOW_DIR),$(ECO3_FLOW))
+-include eco/eco3/stages.mk
+endif
 endif
 endif
