@@ -38,9 +38,11 @@ cfg_clk cycles, each two core cycles long. cfg_phase marks which core edges
 are cfg_clk edges (Diver-MMU Integration Notes, section 2).
 
 Both resets are asynchronous at the pins and pass through two-stage
-synchronisers. A reset acts at its ports within four cycles of the port's own
-clock after the pin falls or rises. The tables below give a value in reset
-for control outputs only. A data output carries no meaning while its valid
+synchronisers. When a pin falls, the readies of its ports, and the valids
+that AXI4 holds low in reset, are 0 at once (section 9 gives lsu_rsp_valid
+and cfg_phase). Every other effect of a reset, and its end, reaches the
+ports within four cycles of the port's own clock after the pin falls or
+rises. The tables below give a value in reset for control outputs only. A data output carries no meaning while its valid
 is 0.
 
 3. Load-store port
@@ -356,9 +358,9 @@ free, a testbench must accept every outcome listed.
        at which the write's cfg_bvalid is first high reflects the new
        settings. One sampled no later than the edge at which the write's
        address and data have both been accepted reflects the old. Between
-       the two, either is correct. For a configuration reset, the edge at
-       which the reset acts at the AXI4-Lite port takes the place of the
-       cfg_bvalid edge.
+       the two, either is correct. For a configuration reset, the second
+       cfg_clk edge after cfg_rst_n falls, at which the synchronised reset
+       reaches the registers, takes the place of the cfg_bvalid edge.
    * - Two invalidations during one walk
      - The walk stays stale and installs nothing, however many invalidations
        follow.
@@ -439,10 +441,11 @@ specification, section 10.1, gives the effect inside.
      - Transfers go on. Registers keep their values, and from release 1.1
        the bus error record too. STATUS reads BUSY, and the BIST bits, at 0.
        A clearing write of STATUS acts.
-     - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are 0.
-       A transfer in progress is dropped, and the AXI4-Lite master is reset
-       with cfg_rst_n. Registers return to their reset values, which is an
-       invalidation, and from release 1.1 the bus error record is cleared.
+     - cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are 0
+       from the fall, whatever was in progress. A transfer in progress is
+       dropped, and the AXI4-Lite master is reset with cfg_rst_n. Registers
+       return to their reset values, which is an invalidation, and from
+       release 1.1 the bus error record is cleared.
    * - bist\_
      - bist_done and bist_fail are 0. A BIST run in progress is abandoned.
      - No effect. A BIST run goes on.

@@ -635,8 +635,9 @@ rst_n alone                    lsu_req_ready, l2_arvalid and l2_rready are 0 whi
                                BIST are cleared. Responses of requests in flight are lost.
                                Registers keep their values, the bus error record too.
                                The L2 side is reset with it.
-cfg_rst_n alone                cfg_awready, cfg_wready and cfg_arready are 0 while it is asserted,
-                               and a transfer in progress is dropped at both ends.
+cfg_rst_n alone                cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are
+                               0 while it is asserted, and a transfer in progress is dropped at
+                               both ends.
                                Registers return to their reset values, the bus error record
                                is cleared, and it is an invalidation.
                                Requests in flight restart and end with the disabled fault, or
@@ -650,7 +651,9 @@ reset is applied whatever state the block powered up in, and division restarts w
 the first of the two synchronised resets is released. A reset pin must be held low
 for at least four cycles of its domain's clock. rst_n lowers lsu_req_ready,
 l2_arvalid and l2_rready at the pins as soon as it falls, as an interface reset,
-while the registers behind them see the synchronised reset. cfg_phase toggles at
+and cfg_rst_n lowers cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and
+cfg_rvalid in the same way, while the registers behind them see the synchronised
+reset. cfg_phase toggles at
 the first two cfg_clk edges after cfg_rst_n falls, while the reset passes its
 synchroniser, and is held at 0 from the third until the reset ends. It toggles on
 every cfg_clk edge otherwise, through a core reset too. The load-store unit drops
