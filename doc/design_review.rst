@@ -854,3 +854,35 @@ The lesser points are listed below.
      - eco/eco2/tb.patch; scripts/read_kind_mutants.sh.
      - passed, eco2-01 (16 of 16 mutants caught); ECO 2's bench again in
        signoff-r13
+
+11. Release 1.4.1, ECO 3
+========================
+
+The fault below was found in release 1.4's RTL after its release, by a
+case of the AXI4-Lite port through a configuration reset. The status names
+the run that built ECO 3 and ran the checks named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 28 16 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E3-01
+     - high
+     - cfg_rst_n falls with a write response and read data waiting: cfg_bvalid
+       and cfg_rvalid are sampled at 1 at the first three cfg_clk edges after
+       the fall; with the port idle, the three readies at the first two. The
+       port's registers see the reset only after its synchroniser, and the
+       bench's ready check skipped eight cycles after the fall.
+     - ECO 3: the five outputs ANDed with the cfg_rst_n pin, as the rst_n
+       ports are, from five spare gates in the metal and via layers; the
+       path from the pin bounded by one cfg_clk period.
+     - The resets run of ECO 3's bench, checking every edge from the fall
+       with no margin (fails on release 1.4); 20 mutants of the pin terms;
+       the proof against the patched RTL.
+     - passed, eco3-01

@@ -804,3 +804,41 @@ every sink's insertion within 0.3 ps (make eco2-clock), so a chip that
 integrates the base needs no change of its tree for ECO 2. The pin order and
 the abstract are release 1.1's for all three. No acceptance of the later
 arrival by the interface owners is recorded.
+
+13. Release 1.4.1, ECO 3
+========================
+
+Release 1.4.1 is ECO 3 on release 1.4's final database. cfg_awready,
+cfg_wready, cfg_arready, cfg_bvalid and cfg_rvalid are the AND of their
+logic with the cfg_rst_n pin, so they are 0 from the fall of the pin
+(Diver-MMU Ports, Registers and Timing, sections 2 and 9). Everything else
+is release 1.4's, cycle for cycle.
+
+The change uses five spare gates that ECO 2 left free, one in front of each
+output's port buffer, in the metal and via layers alone: no cell is added,
+removed, moved or resized, and 15 nets are routed again (run eco3-01). The spares in use are listed below.
+
+======================  =====  ===========
+Spare                   Kind   Output
+======================  =====  ===========
+spare_rdata_oa21_0      OA21   cfg_awready
+spare_rdata_ao22_1      AO22   cfg_wready
+spare_rdata_ao22_2      AO22   cfg_bvalid
+spare_config_0_oa21_0   OA21   cfg_arready
+spare_config_0_ao22_0   AO22   cfg_rvalid
+======================  =====  ===========
+
+Ports, pins, outline, macro places, the clock tree, M8, V8, M9 and the
+bumps are release 1.4's, so the abstract still equals 1.1's and a chip that
+integrates release 1.4 needs no change of floorplan, tree or budgets. The
+Liberty views gain an arc from cfg_rst_n to each of the five outputs. The
+block's constraints bound that path by one cfg_clk period with the cfg\_
+output budget in it, which leaves 1,102 ps inside the block, and it takes
+at most 213 ps at SS. The chip times its own part, from its reset source to
+the pin and from the outputs to the master's registers, with the views.
+
+The picture shows release 1.4.1's final layout with the spare clusters in
+blue and the spares that ECO 2 and ECO 3 use in red (doc/eco3_layout.png,
+made by eco/eco2/flow/eco2_picture.py from the final DEF).
+
+.. image:: eco3_layout.png
