@@ -87,3 +87,6 @@ ci-r15,5ac014a,ci,,,,,,,.ci/run on a clean clone: 13 of 13 steps pass in 451 s (
 signoff-r13,6a1f924,signoff,15.7,0,8.5,,0,,make signoff on a clean clone: diver_mmu 28 eco1 29 f900 28 spare 28 eco2 29 SIGNOFF PASS; 11 of 11 sums; lp's run stopped by the out-of-memory killer and rerun on the same build (PASS 28); every project check passes; release 1.4 at 38.496 mW (runs/signoff-r13.rst)
 release-r13,6a1f924,release,,,,,,,release bars on signoff-r13's build: diver_mmu PASS 29; diver_mmu_eco1 PASS 30; diver_mmu_f900 PASS 29; diver_mmu_lp PASS 29; diver_mmu_spare PASS 29; diver_mmu_eco2 PASS 30 (each make release target on its own)
 ci-r16,134ee84,ci,,,,,,,.ci/run on a clean clone: 13 of 13 steps pass in 440 s
+eco3-01,c1c5931,eco3,,,,,0,,ECO 3 from five spare gates on release 1.4's final database: 15 nets rerouted; proof and self-test pass; eleven sign-off checks and every project check pass (runs/eco3-01.rst)
+ci-r17,61e7d8b,ci,,,,,,,.ci/run on a clean clone: 15 of 15 steps pass (eco3-bench and eco3-cfg-reset-mutants added)
+signoff-r14,61e7d8b,signoff,15.7,0,8.5,,0,,make signoff on a clean clone: diver_mmu 28 eco1 29 f900 28 lp 28 spare 28 eco2 29 eco3 29 SIGNOFF PASS; 17 of 17 sums; every project check and proof passes; make exit 0 (runs/signoff-r14.rst)

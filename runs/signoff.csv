@@ -44,6 +44,21 @@ diver_mmu_eco2,setup_slack_ns,0.015686
 diver_mmu_eco2,synth_cells,38875
 diver_mmu_eco2,timed_endpoints,61093
 diver_mmu_eco2,wire_length_um,540469
+diver_mmu_eco3,bench_hit_latency_cycles,9
+diver_mmu_eco3,bench_hit_throughput_pct,100
+diver_mmu_eco3,cell_area_um2,8113.07
+diver_mmu_eco3,core_area_um2,37682.9
+diver_mmu_eco3,die_area_um2,39413.4
+diver_mmu_eco3,excepted_endpoints,49
+diver_mmu_eco3,exceptions,9
+diver_mmu_eco3,hold_slack_ns,0.008456
+diver_mmu_eco3,max_delays_ns,5.833
+diver_mmu_eco3,period_ns,1.111
+diver_mmu_eco3,power_mw,38.4957
+diver_mmu_eco3,setup_slack_ns,0.015682
+diver_mmu_eco3,synth_cells,38466
+diver_mmu_eco3,timed_endpoints,61093
+diver_mmu_eco3,wire_length_um,540554
 diver_mmu_f900,bench_hit_latency_cycles,9
 diver_mmu_f900,bench_hit_throughput_pct,100
 diver_mmu_f900,cell_area_um2,8633.31
