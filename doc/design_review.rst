@@ -860,7 +860,8 @@ The lesser points are listed below.
 
 The fault below was found in release 1.4's RTL after its release, by a
 case of the AXI4-Lite port through a configuration reset. The status names
-the run that built ECO 3 and ran the checks named.
+the run: eco3-01 built ECO 3 first, and the clean sign-off run signoff-r14
+built the same final database and passed every check again.
 
 .. list-table::
    :header-rows: 1
@@ -885,4 +886,4 @@ the run that built ECO 3 and ran the checks named.
      - The resets run of ECO 3's bench, checking every edge from the fall
        with no margin (fails on release 1.4); 20 mutants of the pin terms;
        the proof against the patched RTL.
-     - passed, eco3-01
+     - passed, eco3-01 and signoff-r14

@@ -816,7 +816,8 @@ is release 1.4's, cycle for cycle.
 
 The change uses five spare gates that ECO 2 left free, one in front of each
 output's port buffer, in the metal and via layers alone: no cell is added,
-removed, moved or resized, and 15 nets are routed again (run eco3-01). The spares in use are listed below.
+removed, moved or resized, and 15 nets are routed again (runs eco3-01 and
+signoff-r14). The spares in use are listed below.
 
 ======================  =====  ===========
 Spare                   Kind   Output
