@@ -59,8 +59,9 @@ Excerpt: runs/excerpts/signoff-r14_eco3.txt.
 3. Not run
 ==========
 
-The release bars were not run in this record except ECO 3's, which ran
-after it on the same build (runs/runs.csv, release-r14). eco3-clock,
+The release bars of 1.0 to 1.4 were not run again. ECO 3's ran after the
+sign-off run on the same build, alone (``make eco3-release``): SIGNOFF PASS,
+30 passed (runs/runs.csv, release-r14). eco3-clock,
 eco3-port-figures and eco3-path-classes were not run; ECO 3 reroutes no
 clock net and no untouched neighbour, and its register figures above equal
 ECO 2's within 0.3 ps. CI (.ci/run) ran on a clean clone of 61e7d8b: 15 of
