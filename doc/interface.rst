@@ -358,9 +358,9 @@ free, a testbench must accept every outcome listed.
        at which the write's cfg_bvalid is first high reflects the new
        settings. One sampled no later than the edge at which the write's
        address and data have both been accepted reflects the old. Between
-       the two, either is correct. For a configuration reset, the second
-       cfg_clk edge after cfg_rst_n falls, at which the synchronised reset
-       reaches the registers, takes the place of the cfg_bvalid edge.
+       the two, either is correct. For a configuration reset, the fourth
+       cfg_clk edge after cfg_rst_n falls takes the place of the cfg_bvalid
+       edge.
    * - Two invalidations during one walk
      - The walk stays stale and installs nothing, however many invalidations
        follow.

@@ -608,9 +608,9 @@ has no read outstanding, and its walk records and searched groups are cleared.
 At the ports this gives three windows. A response first sampled after the first
 cfg_clk edge that samples the write's cfg_bvalid high reflects the new settings. A response
 sampled no later than the edge at which the write's address and data are both
-accepted reflects the old settings. Between the two, either is correct. The same
-holds for a configuration reset, counted from the edge at which cfg_rst_n is
-sampled low.
+accepted reflects the old settings. Between the two, either is correct. For a
+configuration reset, the fourth cfg_clk edge after cfg_rst_n falls takes the place
+of the first cfg_clk edge that samples cfg_bvalid high.
 
 These windows are stated for the divided cfg_clk, and leave one core cycle between
 the point at which an invalidation takes effect and the first cfg_clk edge that
