@@ -70,8 +70,10 @@ whenever rst_n is asserted.
 
 cfg_rst_n is the reset of the cfg\_ interface at both ends. A transfer in
 progress is dropped, so the AXI4-Lite master must be reset with it. A
-configuration reset returns every register to 0, so every translation ends
-with a fault until software writes the registers again.
+configuration reset returns every register to 0, so every response sampled
+after the fourth cfg_clk edge after the fall ends with a fault until
+software writes the registers again (Diver-MMU Ports, Registers and Timing,
+section 8).
 
 In test mode (test_mode at 1) both synchronised resets are held inactive, so
 scan controls every register.

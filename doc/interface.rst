@@ -429,10 +429,11 @@ specification, section 10.1, gives the effect inside.
      - lsu_req_ready is 0. lsu_rsp_valid is 0 from the fourth core edge
        after the fall. A response before that belongs to a dropped request
        and is ignored. Requests in flight are lost.
-     - Requests are still accepted. Those in flight restart, and they and
-       those accepted during the reset end with the disabled fault (code 6),
-       or with the partition fault (code 5) when their partition is not 0,
-       because ENABLE and GUEST are 0.
+     - Requests are still accepted. Those in flight restart (section 8).
+       A response first sampled after the fourth cfg_clk edge after the
+       fall ends with the disabled fault (code 6), or with the partition
+       fault (code 5) when its partition is not 0, because ENABLE and GUEST
+       are 0.
    * - l2\_
      - l2_arvalid and l2_rready are 0. The L2 side is reset with rst_n and
        drops its outstanding reads.

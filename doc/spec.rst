@@ -640,8 +640,9 @@ cfg_rst_n alone                cfg_awready, cfg_wready, cfg_arready, cfg_bvalid 
                                both ends.
                                Registers return to their reset values, the bus error record
                                is cleared, and it is an invalidation.
-                               Requests in flight restart and end with the disabled fault, or
-                               the partition fault when their partition is not 0.
+                               Requests in flight restart. A response first sampled after the
+                               fourth cfg_clk edge after the fall ends with the disabled fault,
+                               or the partition fault when its partition is not 0 (section 9).
 both                           everything above
 =============================  ====================================================================
 
