@@ -91,3 +91,4 @@ eco3-01,c1c5931,eco3,,,,,0,,ECO 3 from five spare gates on release 1.4's final d
 ci-r17,61e7d8b,ci,,,,,,,.ci/run on a clean clone: 15 of 15 steps pass (eco3-bench and eco3-cfg-reset-mutants added)
 signoff-r14,61e7d8b,signoff,15.7,0,8.5,,0,,make signoff on a clean clone: diver_mmu 28 eco1 29 f900 28 lp 28 spare 28 eco2 29 eco3 29 SIGNOFF PASS; 17 of 17 sums; every project check and proof passes; make exit 0 (runs/signoff-r14.rst)
 release-r14,61e7d8b,release,,,,,,,release bar on signoff-r14's build: diver_mmu_eco3 PASS 30 (make eco3-release alone); 1.0 to 1.4 not run again
+ci-r18,7c9924d,ci,,,,,,,.ci/run on a clean clone with an empty HOME: 15 of 15 steps pass; later commits change documents only
